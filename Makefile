@@ -100,11 +100,11 @@ groute: cts
 route: groute
 	$(call stage,route,$(STAMPS)/groute flow/droute.tcl $(REPORT) $(COMMON),$(BUILD)/8_route.odb,$(OPENROAD_PNR) flow/droute.tcl)
 
-ECO_RUN = EXTRACT_STEM=8_route $(OPENROAD_PNR) flow/extract.tcl && \
-	$(OPENROAD_PNR) flow/eco.tcl
+ECO_RUN = BUILD_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
+	OPENROAD_CMD="openroad -no_init -no_splash -exit -threads $(PNR_THREADS)" flow/eco.sh
 
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/extract.tcl flow/eco.tcl $(REPORT) $(COMMON),$(BUILD)/9_eco.odb,$(ECO_RUN))
+	$(call stage,eco,$(STAMPS)/route flow/extract.tcl flow/eco.sh flow/eco.tcl $(REPORT) $(COMMON),$(BUILD)/9_eco.odb,$(ECO_RUN))
 
 # the register file has no layout, so the stream leaves its cell empty
 GDS_RUN = $(OPENROAD_PNR) flow/final.tcl && \

@@ -30,7 +30,7 @@ puts "eco: $misses slack misses, $slew_misses slew and $capacitance_misses capac
 if {$misses + $slew_misses + $capacitance_misses == 0} {
   write_db $build/9_eco.odb
   routed_report 9_eco [list "no change"]
-  return
+  exit 0
 }
 
 # placement and connections before the repair
@@ -72,6 +72,69 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# A moved or new cell can take the access points of its neighbours' pins
+# (DRT-1231 on nets that were not touched), so the nets of every cell
+# beside a moved one, in its row and the rows above and below, lose their
+# wires as well.
+set moved_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  set box [$inst getBBox]
+  lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach_x [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set reach_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach moved $moved_boxes {
+    lassign $moved mx0 my0 mx1 my1
+    if {$x1 < $mx0 - $reach_x || $x0 > $mx1 + $reach_x} continue
+    if {$y1 < $my0 - $reach_y || $y0 > $my1 + $reach_y} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+puts "eco: [llength $moved_boxes] cells moved or added, $neighbours cells beside them"
+
+# pins that an earlier attempt left without an access point
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set stream [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [read $stream] "\n"] {
+    if {$pin eq ""} continue
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no cell for the pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on the pin $pin"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $stream
+}
+
+# last resort: every signal net is routed again along its global route
+if {[info exists ::env(ECO_REROUTE_ALL)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -80,6 +143,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
+write_db $build/9_eco_placed.odb
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+  exit 0
+}
 detailed_route \
   -output_drc $build/reports/9_eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
