@@ -36,7 +36,7 @@ read_sdc $view_sdc
 write_timing_model -library_name nashira_rtu_$tag $views/nashira_rtu_[string tolower $tag].lib
 file copy -force $build/7_final_$corner.spef $views/nashira_rtu_$corner.spef
 if {$corner ne "slow"} {
-  return
+  exit 0
 }
 
 # abstract, netlist and constraints
