@@ -89,7 +89,7 @@ CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_TECH := $(BUILD)/tmp/klayout.lyt
 
-.PHONY: cts groute route eco final views image
+.PHONY: cts groute route eco grid final views image
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/cts.tcl $(REPORT) $(COMMON),$(BUILD)/7_cts.odb,$(OPENROAD_PNR) flow/cts.tcl)
@@ -106,6 +106,10 @@ ECO_RUN = BUILD_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
 eco: route
 	$(call stage,eco,$(STAMPS)/route flow/extract.tcl flow/eco.sh flow/eco.tcl $(REPORT) $(COMMON),$(BUILD)/9_eco.odb,$(ECO_RUN))
 
+# chip-grid straps on M8 and M9 redrawn over the routed block
+grid: eco
+	$(call stage,grid,$(STAMPS)/eco flow/top_grid.tcl,$(BUILD)/9_grid.odb,BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit flow/top_grid.tcl)
+
 # the register file has no layout, so the stream leaves its cell empty
 GDS_RUN = $(OPENROAD_PNR) flow/final.tcl && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -117,8 +121,8 @@ GDS_RUN = $(OPENROAD_PNR) flow/final.tcl && \
 		-rd out_file=$(BUILD)/7_final.gds -rd tech_file=$(LAYOUT_TECH) -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py
 
-final: eco
-	$(call stage,final,$(STAMPS)/eco flow/final.tcl $(REPORT) $(COMMON),$(BUILD)/7_final.gds,$(GDS_RUN))
+final: grid
+	$(call stage,final,$(STAMPS)/grid flow/final.tcl $(REPORT) $(COMMON),$(BUILD)/7_final.gds,$(GDS_RUN))
 
 VIEWS_RUN = VIEW_CORNER=slow $(OPENROAD_PNR) flow/views.tcl && \
 	VIEW_CORNER=fast $(OPENROAD_PNR) flow/views.tcl && \

@@ -76,9 +76,13 @@ registers.
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, every 25 um for each rail,
-so that every second strap lies under a bump column. The block contains the chip's M8 and M9 grid over its own area, and the
-chip connects to those straps. Signals stay on M1 to M7.
+The block's supply pins are its VDD and VSS straps on M9: 1.6 um wide, with a VDD
+and VSS pair every 5 um (VDD at x = 16.66 + 5k um, VSS 2.5 um east of each). M8
+carries 1.6 um straps with a pair every 10 um (VDD at y = 25 + 10k um, VSS 5 um
+north of each). Three M9 straps of each rail lie under every 16 um pad of that rail,
+and an M8 strap of the rail runs through the pad's centre. The block contains the
+chip's M8 and M9 grid over its own area, and the chip connects to those straps.
+Signals stay on M1 to M7.
 
 Static IR drop is judged with the following assumption about the bumps, which
 the chip's bump map must match or improve on.
@@ -96,7 +100,7 @@ the chip's bump map must match or improve on.
    * - Bump positions (block origin)
      - VDD at x = 16.66 + 50i, y = 25 + 50j; VSS at x = 29.16 + 50i, y = 50 + 50j (um)
    * - Feed points
-     - three points on the M9 strap of the rail under each pad, 6 um apart
+     - three points, 6 um apart, on each of the three M9 straps of the rail under each pad
    * - Supply and corner
      - 0.7 V at TT, at the power of the sustained workload
    * - SRAM power

@@ -869,12 +869,14 @@ Power grid and IR drop
 
 The grid uses the M1 and M2 cell rails, an M5 and M6 mesh with a strap pair over
 every macro reaching its M4 supply stripes, M7 straps, and M8 and M9 straps at the
-pitch of the chip grid. The block's supply pins are its M9 straps. Each VDD and VSS
-strap on M9 lies under a column of bumps of its rail.
+pitch of the chip grid: 1.6 um straps, a VDD and VSS pair every 5 um on M9 (vertical)
+and every 10 um on M8 (horizontal). The block's supply pins are its M9 straps. Three
+straps of each rail lie under every bump pad of that rail, and an M8 strap of the rail
+passes through the centre of each of its pads.
 
 Static IR drop is computed at the workload's power at TT (0.7 V), where the 3% limit
 per rail is 21 mV. Each SRAM is taken as 1.5 mW. The rails are fed at the chip's
-bumps, assumed 50 um apart for each rail with 16 um pads, as points on the M9 strap
+bumps, assumed 50 um apart for each rail with 16 um pads, as points on the M9 straps
 under each pad. Modelling them as whole straps would hide the drop along M9 between
 bumps.
 
