@@ -7,6 +7,9 @@ STRAP_BOTTOM = 2.151
 STRAP_TOP = 177.129
 DIE_WIDTH = 135.918
 DIE_HEIGHT = 179.28
+# flow/top_grid.tcl keeps the straps inside the core
+CORE_WEST = 2.16
+CORE_EAST = 133.758
 
 # first bump of each rail, centred on one of its M9 straps
 RAILS = {"VDD": (16.66, 25.0), "VSS": (29.16, 50.0)}
@@ -21,7 +24,7 @@ def points(first_x, first_y):
         k = -int(PAD // M9_PITCH)
         while k * M9_PITCH <= PAD:
             strap = x + k * M9_PITCH
-            if abs(strap - x) + STRAP_WIDTH / 2 <= PAD / 2 and STRAP_WIDTH / 2 <= strap <= DIE_WIDTH - STRAP_WIDTH / 2:
+            if abs(strap - x) + STRAP_WIDTH / 2 <= PAD / 2 and CORE_WEST + STRAP_WIDTH / 2 <= strap <= CORE_EAST - STRAP_WIDTH / 2:
                 straps.append(strap)
             k += 1
         y = first_y

@@ -26,7 +26,7 @@ run paths env DATABASE=$final SPEF=$build/7_final_slow.spef openroad -no_init -e
 run channel python3 scripts/channel_crossing.py $build/7_final.def
 run reset_x scripts/sim_reset_x.sh
 run scan_shift scripts/scan_shift.sh
-run idle_ratio scripts/idle_ratio.sh
+run idle_ratio env DATABASE=$final SPEF=$build/7_final_slow.spef scripts/idle_ratio.sh
 run faults scripts/run_faults.sh
 
 echo "own checks: $passed passed, $failed failed"

@@ -39,7 +39,7 @@ to_ns = "load_end_ns"
 # apart for each rail;
 # the two lines below are written by scripts/bump_sources.py
 sources.VDD = [["M9", 11.66, 19.0], ["M9", 11.66, 25.0], ["M9", 11.66, 31.0], ["M9", 16.66, 19.0], ["M9", 16.66, 25.0], ["M9", 16.66, 31.0], ["M9", 21.66, 19.0], ["M9", 21.66, 25.0], ["M9", 21.66, 31.0], ["M9", 11.66, 69.0], ["M9", 11.66, 75.0], ["M9", 11.66, 81.0], ["M9", 16.66, 69.0], ["M9", 16.66, 75.0], ["M9", 16.66, 81.0], ["M9", 21.66, 69.0], ["M9", 21.66, 75.0], ["M9", 21.66, 81.0], ["M9", 11.66, 119.0], ["M9", 11.66, 125.0], ["M9", 11.66, 131.0], ["M9", 16.66, 119.0], ["M9", 16.66, 125.0], ["M9", 16.66, 131.0], ["M9", 21.66, 119.0], ["M9", 21.66, 125.0], ["M9", 21.66, 131.0], ["M9", 11.66, 169.0], ["M9", 11.66, 175.0], ["M9", 16.66, 169.0], ["M9", 16.66, 175.0], ["M9", 21.66, 169.0], ["M9", 21.66, 175.0], ["M9", 61.66, 19.0], ["M9", 61.66, 25.0], ["M9", 61.66, 31.0], ["M9", 66.66, 19.0], ["M9", 66.66, 25.0], ["M9", 66.66, 31.0], ["M9", 71.66, 19.0], ["M9", 71.66, 25.0], ["M9", 71.66, 31.0], ["M9", 61.66, 69.0], ["M9", 61.66, 75.0], ["M9", 61.66, 81.0], ["M9", 66.66, 69.0], ["M9", 66.66, 75.0], ["M9", 66.66, 81.0], ["M9", 71.66, 69.0], ["M9", 71.66, 75.0], ["M9", 71.66, 81.0], ["M9", 61.66, 119.0], ["M9", 61.66, 125.0], ["M9", 61.66, 131.0], ["M9", 66.66, 119.0], ["M9", 66.66, 125.0], ["M9", 66.66, 131.0], ["M9", 71.66, 119.0], ["M9", 71.66, 125.0], ["M9", 71.66, 131.0], ["M9", 61.66, 169.0], ["M9", 61.66, 175.0], ["M9", 66.66, 169.0], ["M9", 66.66, 175.0], ["M9", 71.66, 169.0], ["M9", 71.66, 175.0], ["M9", 111.66, 19.0], ["M9", 111.66, 25.0], ["M9", 111.66, 31.0], ["M9", 116.66, 19.0], ["M9", 116.66, 25.0], ["M9", 116.66, 31.0], ["M9", 121.66, 19.0], ["M9", 121.66, 25.0], ["M9", 121.66, 31.0], ["M9", 111.66, 69.0], ["M9", 111.66, 75.0], ["M9", 111.66, 81.0], ["M9", 116.66, 69.0], ["M9", 116.66, 75.0], ["M9", 116.66, 81.0], ["M9", 121.66, 69.0], ["M9", 121.66, 75.0], ["M9", 121.66, 81.0], ["M9", 111.66, 119.0], ["M9", 111.66, 125.0], ["M9", 111.66, 131.0], ["M9", 116.66, 119.0], ["M9", 116.66, 125.0], ["M9", 116.66, 131.0], ["M9", 121.66, 119.0], ["M9", 121.66, 125.0], ["M9", 121.66, 131.0], ["M9", 111.66, 169.0], ["M9", 111.66, 175.0], ["M9", 116.66, 169.0], ["M9", 116.66, 175.0], ["M9", 121.66, 169.0], ["M9", 121.66, 175.0]]
-sources.VSS = [["M9", 24.16, 44.0], ["M9", 24.16, 50.0], ["M9", 24.16, 56.0], ["M9", 29.16, 44.0], ["M9", 29.16, 50.0], ["M9", 29.16, 56.0], ["M9", 34.16, 44.0], ["M9", 34.16, 50.0], ["M9", 34.16, 56.0], ["M9", 24.16, 94.0], ["M9", 24.16, 100.0], ["M9", 24.16, 106.0], ["M9", 29.16, 94.0], ["M9", 29.16, 100.0], ["M9", 29.16, 106.0], ["M9", 34.16, 94.0], ["M9", 34.16, 100.0], ["M9", 34.16, 106.0], ["M9", 24.16, 144.0], ["M9", 24.16, 150.0], ["M9", 24.16, 156.0], ["M9", 29.16, 144.0], ["M9", 29.16, 150.0], ["M9", 29.16, 156.0], ["M9", 34.16, 144.0], ["M9", 34.16, 150.0], ["M9", 34.16, 156.0], ["M9", 74.16, 44.0], ["M9", 74.16, 50.0], ["M9", 74.16, 56.0], ["M9", 79.16, 44.0], ["M9", 79.16, 50.0], ["M9", 79.16, 56.0], ["M9", 84.16, 44.0], ["M9", 84.16, 50.0], ["M9", 84.16, 56.0], ["M9", 74.16, 94.0], ["M9", 74.16, 100.0], ["M9", 74.16, 106.0], ["M9", 79.16, 94.0], ["M9", 79.16, 100.0], ["M9", 79.16, 106.0], ["M9", 84.16, 94.0], ["M9", 84.16, 100.0], ["M9", 84.16, 106.0], ["M9", 74.16, 144.0], ["M9", 74.16, 150.0], ["M9", 74.16, 156.0], ["M9", 79.16, 144.0], ["M9", 79.16, 150.0], ["M9", 79.16, 156.0], ["M9", 84.16, 144.0], ["M9", 84.16, 150.0], ["M9", 84.16, 156.0], ["M9", 124.16, 44.0], ["M9", 124.16, 50.0], ["M9", 124.16, 56.0], ["M9", 129.16, 44.0], ["M9", 129.16, 50.0], ["M9", 129.16, 56.0], ["M9", 134.16, 44.0], ["M9", 134.16, 50.0], ["M9", 134.16, 56.0], ["M9", 124.16, 94.0], ["M9", 124.16, 100.0], ["M9", 124.16, 106.0], ["M9", 129.16, 94.0], ["M9", 129.16, 100.0], ["M9", 129.16, 106.0], ["M9", 134.16, 94.0], ["M9", 134.16, 100.0], ["M9", 134.16, 106.0], ["M9", 124.16, 144.0], ["M9", 124.16, 150.0], ["M9", 124.16, 156.0], ["M9", 129.16, 144.0], ["M9", 129.16, 150.0], ["M9", 129.16, 156.0], ["M9", 134.16, 144.0], ["M9", 134.16, 150.0], ["M9", 134.16, 156.0]]
+sources.VSS = [["M9", 24.16, 44.0], ["M9", 24.16, 50.0], ["M9", 24.16, 56.0], ["M9", 29.16, 44.0], ["M9", 29.16, 50.0], ["M9", 29.16, 56.0], ["M9", 34.16, 44.0], ["M9", 34.16, 50.0], ["M9", 34.16, 56.0], ["M9", 24.16, 94.0], ["M9", 24.16, 100.0], ["M9", 24.16, 106.0], ["M9", 29.16, 94.0], ["M9", 29.16, 100.0], ["M9", 29.16, 106.0], ["M9", 34.16, 94.0], ["M9", 34.16, 100.0], ["M9", 34.16, 106.0], ["M9", 24.16, 144.0], ["M9", 24.16, 150.0], ["M9", 24.16, 156.0], ["M9", 29.16, 144.0], ["M9", 29.16, 150.0], ["M9", 29.16, 156.0], ["M9", 34.16, 144.0], ["M9", 34.16, 150.0], ["M9", 34.16, 156.0], ["M9", 74.16, 44.0], ["M9", 74.16, 50.0], ["M9", 74.16, 56.0], ["M9", 79.16, 44.0], ["M9", 79.16, 50.0], ["M9", 79.16, 56.0], ["M9", 84.16, 44.0], ["M9", 84.16, 50.0], ["M9", 84.16, 56.0], ["M9", 74.16, 94.0], ["M9", 74.16, 100.0], ["M9", 74.16, 106.0], ["M9", 79.16, 94.0], ["M9", 79.16, 100.0], ["M9", 79.16, 106.0], ["M9", 84.16, 94.0], ["M9", 84.16, 100.0], ["M9", 84.16, 106.0], ["M9", 74.16, 144.0], ["M9", 74.16, 150.0], ["M9", 74.16, 156.0], ["M9", 79.16, 144.0], ["M9", 79.16, 150.0], ["M9", 79.16, 156.0], ["M9", 84.16, 144.0], ["M9", 84.16, 150.0], ["M9", 84.16, 156.0], ["M9", 124.16, 44.0], ["M9", 124.16, 50.0], ["M9", 124.16, 56.0], ["M9", 129.16, 44.0], ["M9", 129.16, 50.0], ["M9", 129.16, 56.0], ["M9", 124.16, 94.0], ["M9", 124.16, 100.0], ["M9", 124.16, 106.0], ["M9", 129.16, 94.0], ["M9", 129.16, 100.0], ["M9", 129.16, 106.0], ["M9", 124.16, 144.0], ["M9", 124.16, 150.0], ["M9", 124.16, 156.0], ["M9", 129.16, 144.0], ["M9", 129.16, 150.0], ["M9", 129.16, 156.0]]
 
 # structure of the final netlist
 
