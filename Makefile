@@ -138,6 +138,7 @@ image: final
 	$(call stage,image,$(STAMPS)/final flow/layout_image.py,$(BUILD)/reports/layout.png,$(IMAGE_RUN))
 
 # the full sign-off: the command's checks, then the project's own scripts
+# SIGNOFF_ARGS passes options such as --record to the command
 signoff: views image
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 	scripts/own_checks.sh
