@@ -30,7 +30,12 @@ pass.
      - The live ``out_ready`` enables the egress output and skid registers. Only the
        stall uses a registered signal.
      - test=backpressure, sign-off timing of ``out_ready``
-     - Passes in test=backpressure. Sign-off timing not yet run.
+     - Passes in test=backpressure, on RTL and on the synthesized and final
+       netlists. Sign-off timing of the final database meets setup and hold
+       at every corner, so every ``out_ready`` path meets too; the worst setup
+       path at FF runs from ``out_ready`` to an egress clock-gate enable
+       (+282.3 ps), and the worst at SS from ``in_valid`` to an ingress
+       clock-gate enable (+75.3 ps) (``runs/05_first_full_pass.rst``).
    * - DR-2
      - A stall with three reads in flight lets the macro, clocked above the stall
        gates, read again and overwrite the previous read's output. One row is lost
@@ -39,7 +44,9 @@ pass.
      - A bank read is made only when the read side advances. The macro model keeps
        its output when no read is done.
      - test=backpressure on RTL and in gate simulation
-     - Passes on RTL. Gate simulation not yet run.
+     - Passes on RTL and in gate simulation of the synthesized and final
+       netlists, from three random starts and from all ones
+       (``runs/05_first_full_pass.rst``).
    * - DR-3
      - At S = 3, r0 = 0, p = 0 the banks hold rows 0, 9, 18, 3, 12, 21, 6, 15 in bank
        order, which no rotation puts into row order.
@@ -100,7 +107,8 @@ pass.
      - serious
      - The synchronized reset is ORed into every clock-gate enable.
      - test=core_reset with ``out_ready`` held low, RTL and gate simulation
-     - Passes on RTL. Gate simulation not yet run.
+     - Passes on RTL and in gate simulation of the synthesized and final
+       netlists (``runs/05_first_full_pass.rst``).
    * - DR-10
      - A 24 um channel with log rotators needs about 2,700 wires across the middle of
        the bank stack against about 2,150 vertical tracks. Widening the channel breaks
@@ -112,7 +120,9 @@ pass.
      - Global routing of the 8-lane placement leaves no overflow on any layer, with
        M3 at 51% and M5 at 19% of capacity (``runs/02_first_placement.rst``). On the
        routed database 655 nets cross the middle of the stack against 2,614
-       vertical tracks, 25% (``runs/03_clock_tree_and_route.rst``).
+       vertical tracks, 25% (``runs/03_clock_tree_and_route.rst``); the final
+       database routes with no open, short or rule violation
+       (``runs/05_first_full_pass.rst``).
    * - DR-11
      - Bumps as points 50 um apart give about 2.7% at 1.6 W/mm2. The bank band at
        about 3 W/mm2 gives about 5%, over the 3% limit.
@@ -121,9 +131,14 @@ pass.
        M9 straps, drop estimated from synthesized power before the floorplan is
        frozen.
      - IR-drop estimate record in ``runs/``, sign-off ``ir`` at the first full run
-     - Estimated from the measured power at about 1.5% on average and 2.8% in
-       the bank band (``runs/04_power_estimates.rst``). The sign-off ``ir`` check
-       has not been run.
+     - The estimate (about 1.5%, 2.8% in the bank band, ``runs/04_power_estimates.rst``)
+       was wrong: the first sign-off ``ir`` run read 8.6% on VDD and 7.2% on VSS,
+       because each bump fed a single M9 strap that ran about 10 um to the
+       nearest M8 strap of its rail. With M9 pairs every 5 um (three straps
+       under each pad) and M8 pairs every 10 um through the pad centres,
+       sign-off reads 1.43% on VDD and 2.40% on VSS, worst in the bank band; an
+       estimate, since the register files' power is the specification's 1.5 mW
+       (``runs/05_first_full_pass.rst``).
    * - DR-12
      - A row offered in the cycle in which the core reset reaches the logic is
        accepted at the edge that clears the skid. A push in the crossing window gets
@@ -141,7 +156,9 @@ pass.
      - About 200 gates, counted from the stage list.
      - idle-ratio script on the idle window of test=workload
      - The 8-lane RTL has 223 clock gates. The idle ratio on the clock-tree netlist
-       is 4.9% with estimated parasitics (``runs/04_power_estimates.rst``).
+       is 4.9% with estimated parasitics (``runs/04_power_estimates.rst``), and
+       5.44% on the final netlist with its extracted parasitics
+       (``runs/05_first_full_pass.rst``).
    * - DR-14
      - With a ``clk`` tree of about 300 ps and an ``axi_clk`` tree of about 100 ps at
        SS, every AXI-to-core bit needs about 95 ps of hold delay at FF.
@@ -150,8 +167,9 @@ pass.
      - sign-off hold at FF
      - After the clock tree the mean ``axi_clk`` latency is within 17 ps of
        ``clk`` at SS and 12 ps at FF, and hold at FF is met with estimated
-       parasitics (``runs/03_clock_tree_and_route.rst``). Sign-off hold has not
-       been run.
+       parasitics (``runs/03_clock_tree_and_route.rst``). Sign-off hold on the
+       final database is met in both modes at every corner, worst +7.6 ps at FF
+       (``runs/05_first_full_pass.rst``).
    * - DR-15
      - Seven core chains of about 1,800 flops and one AXI chain of about 250 make the
        shift 12% longer than balanced chains.
@@ -161,7 +179,8 @@ pass.
      - scan shift simulation through every chain
      - Eight chains of 1,450 or 1,451 flops with one lockup latch pass
        ``scripts/check_floorplan.tcl``, and ``scripts/scan_shift.sh`` shifts a
-       pattern through all eight on the clock-tree netlist without a wrong bit.
+       pattern through all eight on the clock-tree netlist and on the final
+       netlist without a wrong bit (``runs/05_first_full_pass.rst``).
    * - DR-16
      - ``ACC_LANES`` set from the synthesized count misses the target, which counts
        placed cells, about 10% more.

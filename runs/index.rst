@@ -108,3 +108,43 @@ parasitics.
      - 
      - 
      - 03_clock_tree_and_route
+   * - ECO on the routed database, second attempt
+     - 799d933
+     - ECO: 13 hold buffers, 994 nets rerouted
+     - +76.6
+     - 0
+     - +8.0 (fast, extracted)
+     - 
+     - 0
+     - 
+     - 05_first_full_pass
+   * - first sign-off IR run
+     - 0a9fc2e
+     - final database; sign-off IR 8.6% (VDD) and 7.2% (VSS) on the grid of the power-grid stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 05_first_full_pass
+   * - final database with the chip grid redrawn
+     - 2d37403
+     - GDS, views, sign-off by groups
+     - +75.3 (sign-off)
+     - 0
+     - +7.6 (fast, sign-off)
+     - 0
+     - 0
+     - 13,578
+     - 05_first_full_pass
+   * - whole sign-off run
+     - 4984512
+     - sign-off and own scripts
+     - +75.3 (sign-off)
+     - 0
+     - +7.6 (fast, sign-off)
+     - 0
+     - 0
+     - 13,578
+     - 05_first_full_pass
