@@ -232,3 +232,29 @@ extracted SPEF:
    PASS channel_crossing    nets crossing 655, vertical tracks 2614, use 25.1%
    PASS sim_reset_x         checked 404 cycles, 0 unknown control outputs
    PASS scan_shift          8 chains on the final netlist
+   PASS idle_ratio          standard-cell power: load 26.457 mW, idle 1.441 mW; idle ratio 5.44% (limit 15%)
+   FAIL run_faults: not caught: idle_ratio
+
+The idle ratio is measured on the final netlist with its extracted SPEF (at
+SS; the kit has one set of extraction rules) and the TT Liberty.
+
+``scripts/run_faults.sh`` plants a fault for each own script and expects the
+script to fail on it for the fault's own reason. The floorplan, path, reset,
+scan shift and SLVT cases were caught. The idle-ratio case, which ties every
+clock-gate enable high, was missed: the bench no longer passes on that
+netlist (``out_data changed while out_valid was low``), because the clock
+gates are the registers' only load enables, so the script stops with
+``FAIL idle_ratio: workload does not pass on the netlist`` before it computes
+a ratio. The script does fail on that input, but not for the reason that the
+case asks for, so the case stays in and is listed as a miss. Two further
+plants were tried and did not make a bad input: every cell swapped to SLVT
+(idle ratio 5.10%, since leakage is a small part of idle power at TT) and
+2,000 free-running flops on the core clock (9.09%). With 20,000 such flops
+(``tests/faults/idle_ratio_free_flops.sh``, on the placed database) the
+script fails for the right reason:
+
+::
+
+   standard-cell power: load 37.552 mW, idle 18.021 mW
+   FAIL idle_ratio: idle ratio 47.99% is above 15%
+   CAUGHT idle_ratio_free_flops

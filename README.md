@@ -61,6 +61,12 @@ Open:
   cycles, not a proof; glitch power is left out. Timing, power and IR drop
   through the register files rest on their typical-only model and are
   estimates.
+- One fault case of the project's own scripts is missed:
+  `tests/faults/idle_ratio.sh` ties every clock-gate enable high, which breaks
+  the function (the gates are the registers' load enables), so the idle-ratio
+  script stops on the failing workload instead of on the ratio. The script is
+  seen to fail on the ratio with `tests/faults/idle_ratio_free_flops.sh`
+  (runs/05). `scripts/own_checks.sh` therefore reports one failure.
 - Three mutants survive that the bench does not observe at the ports: the
   write clock of one bank inverted, a drain clock gate whose enable is held
   on, and the last-group flag loaded inverted at a job's start. No test has
