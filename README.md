@@ -10,7 +10,7 @@ the stream by eight two-column accumulator lanes. Jobs are queued over a 32-bit
 AXI4-Lite target on the south edge. The results match the Python reference
 model in `model/` bit for bit.
 
-![Routed layout: banks 0 to 3 in the west column, 4 to 7 in the east column, logic in the east region](doc/layout.png)
+![Final layout, signal metals M2 to M7 only: banks 0 to 3 in the west column, 4 to 7 in the east column, logic in the east region](doc/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
