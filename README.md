@@ -21,7 +21,8 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 **Nashira-RTU is signed off: `signoff run signoff/nashira_rtu.toml` ends
 with SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
 and record not applicable) on commit 4984512, run by `make signoff` on the
-final database, with the project's own scripts passing after it.** The
+final database.** The project's own scripts that `make signoff` runs after
+it pass, except one fault case of the idle-ratio script, listed below. The
 full-size design (eight accumulator lanes) is routed with no violation on its
 designed floorplan and meets timing in both modes at every corner with
 extracted parasitics. One item of the specification is not met and stays
