@@ -167,8 +167,11 @@ pass.
      - sign-off hold at FF
      - After the clock tree the mean ``axi_clk`` latency is within 17 ps of
        ``clk`` at SS and 12 ps at FF, and hold at FF is met with estimated
-       parasitics (``runs/03_clock_tree_and_route.rst``). Sign-off hold on the
-       final database is met in both modes at every corner, worst +7.6 ps at FF
+       parasitics (``runs/03_clock_tree_and_route.rst``). On the final database
+       sign-off gives mean arrivals of 346.3 ps (``clk``) and 394.9 ps
+       (``axi_clk``) at SS and 203.6 and 230.1 ps at FF, so ``axi_clk`` ends
+       49 ps late at SS and 27 ps at FF, more than after the tree; hold is
+       met in both modes at every corner, worst +7.6 ps at FF
        (``runs/05_first_full_pass.rst``).
    * - DR-15
      - Seven core chains of about 1,800 flops and one AXI chain of about 250 make the
