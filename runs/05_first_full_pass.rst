@@ -189,6 +189,11 @@ instead of a proof; power activity comes from a zero-delay run, so glitch
 power is left out; paths that touch the register files use their typical
 view only, so those slacks are estimates.
 
+Two further draws of the DRC windows on the final database, ``signoff run
+--only drc --seed 2`` and ``--seed 3`` (commit e751f66, same GDS), passed as
+well, each on 51 windows (806 s and 761 s at 4 cores); how far their windows
+overlap the first draw's was not measured.
+
 The first IR run and the first structure check failed (see above and the
 list of allowed structures in the sign-off configuration). The goals and
 record checks cannot pass in a partial run: the goals need the bench's

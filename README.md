@@ -55,8 +55,9 @@ Open:
   fewest that the specification accepts (runs/01, runs/05). It stands in
   `signoff/pending`.
 - What the sign-off checks themselves leave out, in their own notes: the DRC
-  deck runs on 51 of the die's 252 windows and does not judge 19 rules that
-  stock blocks break too; ASAP7 has no LVS deck, so LVS traces metal and vias
+  deck runs on 51 of the die's 252 windows (three draws passed, their
+  overlap not measured) and does not judge 19 rules that stock blocks break
+  too; ASAP7 has no LVS deck, so LVS traces metal and vias
   to the cells' pins; equivalence and the RTL comparison hold with `scan_en`
   at 0 only, and two compare points of the RTL comparison rest on random
   cycles, not a proof; glitch power is left out. Timing, power and IR drop
