@@ -190,7 +190,7 @@ power is left out; paths that touch the register files use their typical
 view only, so those slacks are estimates.
 
 Two further draws of the DRC windows on the final database, ``signoff run
---only drc --seed 2`` and ``--seed 3`` (commit e751f66, same GDS), passed as
+--only drc --seed 2`` and ``--seed 3`` (commit ee04111, same GDS), passed as
 well, each on 51 windows (806 s and 761 s at 4 cores); how far their windows
 overlap the first draw's was not measured.
 
