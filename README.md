@@ -39,8 +39,11 @@ Closed:
   branch coverage and 29 of 30 and 18 of 20 mutants caught.
 - The layout: scan (eight chains and a lockup latch), clock trees, routing,
   the scripted hold repair on the extracted routed database, the chip grid on
-  M8 and M9, the final database, GDS and hand-off views, all rebuilt by
-  `make signoff` from a clean checkout.
+  M8 and M9, the final database, GDS and hand-off views, each made by a
+  stage that `make signoff` runs in order from a clean checkout. The
+  whole chain has not yet been run from an empty build folder in one go:
+  the stages after routing ran on the routed database of the earlier runs,
+  whose content stamps match the committed scripts.
 - Every check of the `signoff` command in both modes at every corner:
   timing, clocks and port skew, electrical rules, constraints, equivalence
   with the synthesized netlist and the RTL, crossings, structure, placement,
