@@ -4,7 +4,7 @@
 # be redrawn after routing without touching a signal wire. The power-grid
 # stage draws them at a 25 um pair pitch; this stage replaces them with a
 # denser mesh whose straps pass under the bump pads of the chip (see the
-# integration notes, "Power bumps"):
+# Nashira-RTU integration notes, section Power):
 #   M9, vertical: VDD at x = 16.66 + k * M9_PITCH, VSS half a pitch east,
 #     so that both rails' bump columns (16.66 + 50 i and 29.16 + 50 i) sit
 #     on straps of their own rail;
