@@ -263,3 +263,26 @@ script fails for the right reason:
    standard-cell power: load 37.552 mW, idle 18.021 mW
    FAIL idle_ratio: idle ratio 47.99% is above 15%
    CAUGHT idle_ratio_free_flops
+
+``scripts/run_faults.sh`` on its own after the new case was added (commit
+ee04111):
+
+::
+
+   CAUGHT floorplan
+   MISSED idle_ratio
+   CAUGHT idle_ratio_free_flops
+   CAUGHT paths
+   CAUGHT reset_x
+   CAUGHT scan_shift
+   CAUGHT slvt
+   FAIL run_faults: not caught: idle_ratio
+
+Repeatability
+-------------
+
+After a comment in ``flow/top_grid.tcl`` changed (commit 6363ab7),
+the grid, final, views and image stages ran again from the ECO database at 8
+threads. The new 7_final.def equals the one that sign-off judged, apart from
+its date line, and the layout picture is byte for byte the same.
+
