@@ -283,6 +283,7 @@ Repeatability
 
 After a comment in ``flow/top_grid.tcl`` changed (commit 6363ab7),
 the grid, final, views and image stages ran again from the ECO database at 8
-threads. The new 7_final.def and the layout picture are byte for byte the ones that
-sign-off judged and that doc/layout.png holds.
+threads. The new 7_final.def is byte for byte the one written with the
+database that sign-off judged, and the layout picture equals doc/layout.png.
+The database and GDS themselves were not compared.
 
