@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; the ceiling is twice that
+# planned size, corrected after trial synthesis at eight accumulator lanes:
+# about 70,000 synthesized and 80,000 placed cells, under this ceiling
 cells = 100000
 
 # the AXI4-Lite clock is the core clock divided by two at its source, phase-aligned
@@ -68,3 +69,16 @@ max = 16
 [[goal]]
 figure = "bench_reduce_tile_cycles"
 max = 16
+
+# eight accumulator lanes take two cycles a row: 16 rows of a segment in 32 cycles
+
+[[goal]]
+figure = "bench_accumulate_tile_cycles"
+max = 32
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist with
+# scan flops gives a core of 131.6 x 175.0 um inside a die of 135.9 x 179.3 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 24400
