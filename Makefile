@@ -131,8 +131,8 @@ VIEWS_RUN = VIEW_CORNER=slow $(OPENROAD_PNR) flow/views.tcl && \
 views: final
 	$(call stage,views,$(STAMPS)/final flow/views.tcl $(COMMON) constraints/nashira_rtu_shift.sdc,$(VIEWS)/$(DESIGN).lef,$(VIEWS_RUN))
 
-IMAGE_RUN = klayout -zz -rd gds=$(BUILD)/7_final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	-rd image=$(BUILD)/reports/layout.png -r flow/layout_image.py
+IMAGE_RUN = $(PYTHON_EXE) flow/layout_image.py $(BUILD)/7_final.def $(BUILD)/reports/layout.png \
+	$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 image: final
 	$(call stage,image,$(STAMPS)/final flow/layout_image.py,$(BUILD)/reports/layout.png,$(IMAGE_RUN))
