@@ -7,6 +7,10 @@ rm -rf $work
 mkdir -p $work
 
 # every clock gate enabled for good, so no branch of the tree stops when idle
+# the gates are the registers' only load enables, so this netlist no longer
+# does its job, and the script must refuse it before it computes a ratio
+# rather than report one. tests/faults/idle_ratio_free_flops.sh plants the
+# damage that must fail on the ratio itself.
 cat > $work/plant.tcl <<'TCL'
 read_db $::env(DATABASE)
 set db [ord::get_db]
@@ -40,7 +44,7 @@ DATABASE=$work/gates_on.odb SPEF= OUT=$work/run scripts/idle_ratio.sh > $work/ch
 status=$?
 grep -E "^(idle ratio|standard-cell)" $work/check.log
 echo "idle_ratio: exit $status, $(tail -n 1 $work/check.log)"
-if [ $status -eq 0 ] || ! grep -q "FAIL idle_ratio: idle ratio .* is above" $work/check.log; then
+if [ $status -eq 0 ] || ! grep -q "FAIL idle_ratio: workload does not pass on the netlist" $work/check.log; then
   echo "MISSED idle_ratio"
   exit 1
 fi
