@@ -1,5 +1,5 @@
 DESIGN := nashira_rtu
-THREADS ?= 4
+THREADS ?= 8
 
 BUILD ?= build/$(DESIGN)
 RTL ?= $(sort $(wildcard rtl/*.sv))

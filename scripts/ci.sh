@@ -2,18 +2,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-6}
+threads=${THREADS:-8}
+jobs=${JOBS:-6}
 logs=build/ci
 mkdir -p $logs
 passed=0
 failed=0
+start=$(date +%s)
 
 finish() {
   local name=$1
   local status=$2
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "ok      $name"
+    echo "ok      $name ($(( $(date +%s) - start )) s)"
   else
     failed=$((failed + 1))
     echo "FAILED  $name (log in $logs/$name.log)"
@@ -25,29 +27,35 @@ finish() {
 python3 -m pytest -q model > $logs/model.log 2>&1
 finish model $?
 
-# bench, coverage and mutants run beside the flow
-signoff run signoff/nashira_rtu.toml --only lock,design,bench,coverage,mutants -j $threads --out build/signoff/ci > $logs/function.log 2>&1 &
+# bench, coverage, mutants and the four-state reset simulation need no
+# layout, so they run beside the flow
+signoff run signoff/nashira_rtu.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/ci > $logs/function.log 2>&1 &
 function_job=$!
+scripts/sim_reset_x.sh > $logs/reset_x.log 2>&1 &
+reset_job=$!
 
-# flow through placement, then the early constraint check
-make --no-print-directory place THREADS=$threads > $logs/flow.log 2>&1
-finish flow $?
-signoff run signoff/nashira_rtu.toml --early build/nashira_rtu/6_place.odb > $logs/early.log 2>&1
-finish early $?
+# flow through global placement; the early constraint check runs on that
+# database while detailed placement legalises it for the floorplan targets
+make --no-print-directory gpl THREADS=$threads > $logs/flow.log 2>&1
+finish gpl $?
+signoff run signoff/nashira_rtu.toml --early build/nashira_rtu/5_gpl.odb > $logs/early.log 2>&1 &
+early_job=$!
+make --no-print-directory place THREADS=$threads > $logs/place.log 2>&1
+finish place $?
 
-# floorplan and scan targets
+# floorplan and scan targets on the legal placement
 DATABASE=build/nashira_rtu/6_place.odb REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl > $logs/floorplan.log 2>&1
 finish floorplan $?
 DATABASE=build/nashira_rtu/6_place.odb openroad -no_init -exit scripts/check_slvt.tcl > $logs/slvt.log 2>&1
 finish slvt $?
 
-# four-state reset simulation
-scripts/sim_reset_x.sh > $logs/reset_x.log 2>&1
+wait $early_job
+finish early $?
+wait $reset_job
 finish reset_x $?
-
 wait $function_job
 finish function $?
 grep -E '^(PASS|FAIL|OPEN|ERROR) |SIGNOFF|note: survivor' $logs/function.log
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ $failed -eq 0 ]
