@@ -19,12 +19,13 @@ read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $build/7_final.odb
 read_spef -corner $corner $build/7_final_$corner.spef
 
-# the model counts from the block's own pins, so the input driver of the
-# constraints is left out and the integrating level adds its own
+# The model counts from the block's own pins, so the input driver and the
+# output load of the constraints are left out and the integrating level adds
+# its own. write_timing_model would count either into every arc once more.
 set channel [open $func_sdc]
 set constraints [read $channel]
 close $channel
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+regsub -all -line {^(set_driving_cell|set_load) .*$} $constraints {} constraints
 set view_sdc $build/tmp/nashira_rtu_views.sdc
 file mkdir $build/tmp
 set channel [open $view_sdc w]
@@ -39,14 +40,12 @@ if {$corner ne "slow"} {
   exit 0
 }
 
-# abstract, netlist and constraints
+# abstract and netlist
 write_abstract_lef -bloat_occupied_layers $views/nashira_rtu.lef
 file copy -force $build/7_final.v $views/nashira_rtu.v
-foreach mode {func shift} {
-  file copy -force $project/constraints/nashira_rtu_$mode.sdc $views/nashira_rtu_$mode.sdc
-}
 
-# pin order, side by side, south to north and west to east along each
+# pin order, edge by edge, south to north and west to east along each
+# The supply straps touch no edge and are listed on the top face.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -54,11 +53,19 @@ set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-      set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$box xMin] <= [$die xMin]} {
+        set side west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+      } else {
+        set side top
+      }
       set along [expr {$side in {west east} ? $y : $x}]
       lappend pins [list $side $along [[$box getTechLayer] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$bterm getName]]
     }
@@ -66,8 +73,8 @@ foreach bterm [$block getBTerms] {
 }
 set channel [open $views/nashira_rtu.pins w]
 puts $channel [format "%-6s %-4s %10s %10s  %s" side layer x_um y_um pin]
-foreach side {west east south north} {
-  foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $side]] {
+foreach side {west east south north top} {
+  foreach pin [lsort -real -index 1 [lsort -index 5 [lsearch -all -inline -index 0 $pins $side]]] {
     lassign $pin side along layer x y name
     puts $channel [format "%-6s %-4s %10.3f %10.3f  %s" $side $layer $x $y $name]
   }
