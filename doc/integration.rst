@@ -44,9 +44,10 @@ Pins
 Ingress is on the west edge and egress on the east edge. Both stream buses are ordered
 with lane 0 at the south, on the same tracks on both edges, so that one instance's
 egress lines up with the next instance's ingress. The handshake pins of each stream
-sit at the middle of their edge, between lanes 7 and 8. Everything else is on the
-south edge. Signal pins use M4 to M7, and the pin-order file gives each pin's layer
-and position.
+sit at the south end of their edge, below lane 0. Everything else is on the south
+edge. The stream pins are on M4 at a pitch of 0.336 um, and the south pins on M5.
+The pin-order file gives each pin's edge, layer and position, and the views stage
+checks it against the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +56,11 @@ and position.
    * - Edge
      - Pins, in order
    * - West
-     - ``in_data`` lanes 0 to 7 from the south, ``in_valid``, ``in_ready``,
-       ``in_data`` lanes 8 to 15
+     - from the south: ``in_valid``, ``in_ready``, ``in_data`` bits 0 to 511
+       (lanes 0 to 15)
    * - East
-     - ``out_data`` lanes 0 to 7 from the south, ``out_valid``, ``out_ready``,
-       ``out_data`` lanes 8 to 15
+     - from the south: ``out_valid``, ``out_ready``, ``out_data`` bits 0 to 511
+       (lanes 0 to 15)
    * - South
      - from west to east: ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``, ``rst_n``, ``clk``, ``axi_clk``,

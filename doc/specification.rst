@@ -438,8 +438,10 @@ Throughput
 With both neighbors always ready, a tile leaves in 16 cycles at S = 1 and S = 3, and
 a ``REDUCE`` on rows packs 16 input rows into one output row every 16 cycles. The
 sustained workload run reports both figures as ``transpose_tile_cycles`` and
-``reduce_tile_cycles``, and each must be at most 16. An ``ACCUMULATE`` job reads at
-half that rate, as given in section Bank mapping and block reads.
+``reduce_tile_cycles``, and each must be at most 16. An ``ACCUMULATE`` job on rows
+takes 32 cycles for 16 input rows, because each of the eight accumulator lanes serves
+two columns and needs two cycles for every row. The workload run reports this figure,
+over segments of 16 rows, as ``accumulate_tile_cycles``, and it must be at most 32.
 
 Arithmetic
 ----------
@@ -914,8 +916,11 @@ Pins
 
 Both stream buses are ordered with lane 0 at the south, on the same tracks on the
 west and east edges, so that a bus runs straight from one unit to the next. The
-handshake pins of each stream sit at the middle of their edge, between lanes 7 and
-8, which halves the longest wire from ``out_ready`` to the egress clock gates. AXI,
+handshake pins of each stream sit at the south end of their edge, below lane 0,
+with the valid pin first. The plan put them between lanes 7 and 8 to halve the
+longest wire from ``out_ready`` to the egress clock gates. The floorplan stage
+places them at the south end, and the stall path still closes with more than
+400 ps of setup slack at SS, so they stay there. AXI,
 clocks, resets and scan are on the south edge, in the order given in the Nashira-RTU
 integration notes (section Pins). Signals use M1 to M7, clocks are routed on M4 to
 M7 with a wider rule, and M8 and M9 carry the chip's power grid.
