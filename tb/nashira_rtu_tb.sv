@@ -741,9 +741,12 @@ module nashira_rtu_tb;
   task automatic test_workload();
     int transpose_first;
     int reduce_first;
+    int accumulate_first;
     int tiles;
+    int segments;
     int transpose_cycles;
     int reduce_cycles;
+    int accumulate_cycles;
     realtime idle_start;
 
     load_case("workload");
@@ -759,8 +762,17 @@ module nashira_rtu_tb;
     reduce_cycles = int'(accept_cycle[reduce_first + job_out_count[1] - 1] - accept_cycle[reduce_first + 2]);
     reduce_cycles = (reduce_cycles + job_out_count[1] - 4) / (job_out_count[1] - 3);
 
+    // one output row for each 16-row segment
+    accumulate_first = job_expect_first[2];
+    segments = job_out_count[2];
+    if (case_jobs[8][1:0] != 2'd2 || case_jobs[10][15:0] != 16'd16 || segments < 8)
+      fail("the workload's third job is not an ACCUMULATE of at least eight 16-row segments");
+    accumulate_cycles = int'(accept_cycle[accumulate_first + segments - 1] - accept_cycle[accumulate_first + 2]);
+    accumulate_cycles = (accumulate_cycles + segments - 4) / (segments - 3);
+
     $display("FIGURE transpose_tile_cycles %0d", transpose_cycles);
     $display("FIGURE reduce_tile_cycles %0d", reduce_cycles);
+    $display("FIGURE accumulate_tile_cycles %0d", accumulate_cycles);
     $display("FIGURE load_start_ns %0d", int'($ceil(accept_time[transpose_first])));
     $display("FIGURE load_end_ns %0d", int'($floor(accept_time[expect_count - 1])));
     check_idle(case_flags);

@@ -76,7 +76,7 @@ def workload_case(rng):
     jobs = [
         Job(OP_TRANSPOSE, 0, 480, stride=3),
         Job(OP_REDUCE, 0, 320),
-        Job(OP_ACCUMULATE, 0, 256, segment=64, point=16),
+        Job(OP_ACCUMULATE, 0, 256, segment=16, point=16),
     ]
     rows = [random_bits_row(rng) for _ in range(480)]
     rows += random_rows(rng, 320, low=100, high=150)
