@@ -1,4 +1,5 @@
 name,figure,value
+nashira_rtu,bench_accumulate_tile_cycles,32
 nashira_rtu,bench_cycles,1967
 nashira_rtu,bench_idle_end_ns,2313
 nashira_rtu,bench_idle_start_ns,1843
@@ -6,16 +7,16 @@ nashira_rtu,bench_load_end_ns,1722
 nashira_rtu,bench_load_start_ns,149
 nashira_rtu,bench_reduce_tile_cycles,16
 nashira_rtu,bench_transpose_tile_cycles,16
-nashira_rtu,cell_area_um2,11198.5
+nashira_rtu,cell_area_um2,11198.1
 nashira_rtu,core_area_um2,23024.4
 nashira_rtu,die_area_um2,24367.4
 nashira_rtu,excepted_endpoints,8
 nashira_rtu,exceptions,10
-nashira_rtu,hold_slack_ns,0.007637
+nashira_rtu,hold_slack_ns,0.007315
 nashira_rtu,max_delays_ns,11.176
 nashira_rtu,period_ns,1.176
-nashira_rtu,power_mw,76.2964
-nashira_rtu,setup_slack_ns,0.075258
+nashira_rtu,power_mw,76.4365
+nashira_rtu,setup_slack_ns,0.077612
 nashira_rtu,synth_cells,70141
 nashira_rtu,timed_endpoints,49262
-nashira_rtu,wire_length_um,472421
+nashira_rtu,wire_length_um,473226
