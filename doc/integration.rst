@@ -2,25 +2,66 @@ Nashira-RTU integration notes
 =============================
 
 Nashira-RTU is delivered as one flat ASAP7 hard macro, ``nashira_rtu``, and the die
-carries 256 instances of it in the compute grid. The floorplan stage on the current
-netlist gives an outline of 135.9 x 179.3 um (core 131.6 x 175.0 um). The outline is
-frozen at RTL freeze, and the LEF gives the final figure. Each instance takes rows
-from its west neighbor and sends results to its east neighbor, one fabric hop away
-on each side. These notes give what the chip has to provide and what it can assume.
-The function, the port behavior and the derivation of the figures are in the
-Nashira-RTU specification and the Nashira-RTU interface document.
+carries 256 instances of it in the compute grid. The outline is 135.9 x 179.3 um
+(core 131.6 x 175.0 um), frozen at RTL freeze. Each instance takes rows from its
+west neighbor and sends results to its east neighbor, one fabric hop away on each
+side. These notes give what the chip has to provide and what it can assume. The
+function, the port behavior and the derivation of the figures are in the
+Nashira-RTU specification and the Nashira-RTU interface document. Figures come from
+the release run named in section Release figures.
 
 Clocks
 ------
 
 ``clk`` (850 MHz) and ``axi_clk`` (425 MHz) enter on their own pins. ``axi_clk`` must
 be made at the clock source by dividing the same clock by two, phase aligned, so that
-every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. The block
-has no synchronizer on data between the two domains and times every crossing as an
-ordinary path of one core period. Inside the block the ``axi_clk`` tree is balanced
-to the insertion delay of the ``clk`` tree, and the Liberty models give the insertion
-delay of both clock pins. Any skew between the two clocks at the block's pins adds
-directly to the crossings and must be covered by the chip's timing.
+every rising edge of ``axi_clk`` coincides with a rising edge of ``clk`` at the
+block's pins. The block has no synchronizer on data between the two domains and
+times every crossing as an ordinary path of one core period.
+
+The chip's clock tree must balance the insertion delays below. Each figure is the
+mean of the early and late arrival at the clock pins, counted from the clock's edge
+at the block's pin with a ``BUFx2_ASAP7_75t_L`` driver, with the extracted
+parasitics of the final database and one corner loaded at a time. The register
+files are clocked from a tap of the ``clk`` tree ahead of their write registers.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock pins
+     - SS mean
+     - SS min
+     - SS max
+     - FF mean
+     - FF min
+     - FF max
+   * - ``clk``, 11,483 registers
+     - 346.9
+     - 289.9
+     - 385.4
+     - 203.9
+     - 171.2
+     - 223.2
+   * - ``axi_clk``, 123 registers
+     - 394.6
+     - 389.3
+     - 397.0
+     - 230.1
+     - 226.5
+     - 231.9
+   * - Register files, ``wclk`` and ``rclk`` (8 each, estimate)
+     - 286.1
+     - 273.2
+     - 306.2
+     - 168.3
+     - 157.0
+     - 175.9
+
+The ``axi_clk`` tree ends about 48 ps later than the ``clk`` tree at SS and 26 ps
+later at FF. The crossings meet hold with that difference. Beyond the 8 ps of hold
+uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin at most
+7.3 ps after ``clk`` and at most 40.1 ps before it at FF (36.6 and 78.9 ps at SS),
+which are the hold slacks of the crossings in each direction.
 
 In scan shift both clocks run at 100 MHz from the same source.
 
@@ -31,15 +72,35 @@ Resets
 low and may be asserted at any time, without reference to a clock. Each is
 synchronized inside the block, so the chip needs no reset synchronizer of its own. A
 reset must be held for at least three cycles of its clock to be sure of a full
-reset, since a shorter pulse may be missed by the synchronizer or reset only part of
-the state. Both resets are asserted together at power-up. Either reset may be
-asserted alone in mid-traffic. What each does alone is specified in the Nashira-RTU
-specification (section Clocks and resets). In short, a core reset discards jobs,
-stored rows and results, while an AXI reset clears the staged descriptor and lets
-queued jobs finish.
+reset. Both resets are asserted together at power-up. Either may be asserted alone
+in mid-traffic, and what the ports do then is given in the Nashira-RTU interface
+(section Resets).
 
-Pins
-----
+.. list-table:: One reset alone, seen at the ports
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Ports of its own domain
+     - Ports of the other domain
+   * - ``rst_n``
+     - ``in_ready`` and ``out_valid`` low after the third ``clk`` edge, and
+       ``in_ready`` high again after the fifth edge after release. Queued and
+       running jobs, stored rows, results not yet sent, the flags and ``DONE`` are
+       discarded.
+     - The AXI target answers reads and holds ``s_axi_awready`` and
+       ``s_axi_wready`` low until the core is out of reset. The staged descriptor
+       is kept.
+   * - ``axi_rst_n``
+     - Every AXI ready low after the third ``axi_clk`` edge, high again after the
+       fifth edge after release. The staged descriptor, a held address or data and
+       an untaken response are dropped.
+     - Rows keep moving on both streams, and queued jobs run to completion.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Pins and port timing
+--------------------
 
 Ingress is on the west edge and egress on the east edge. Both stream buses are ordered
 with lane 0 at the south, on the same tracks on both edges, so that one instance's
@@ -69,24 +130,71 @@ checks it against the LEF.
    * - North
      - none
 
-Every signal input expects a driver no weaker than ``BUFx2_ASAP7_75t_L``, and every
-output is timed into 10 fF. The port budgets are those of the specification (section
-Timing budgets), counted from the mean arrival of the block's clock at its port
-registers.
+Every output comes straight from a flop. Every input ends at a flop within the
+cycle, and ``in_valid`` and ``out_ready`` also drive the ingress and egress clock-gate
+enables. The budgets below are the specification's, counted from the mean arrival
+of the block's clock at its port registers. Every signal input expects a driver no
+weaker than ``BUFx2_ASAP7_75t_L``, and every output is timed into 10 fF. Minimum
+delays are 0.
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``in_*``, ``out_*`` (data and handshakes)
+     - ``clk``
+     - 590 ps
+     - 530 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 940 ps
+     - 940 ps
+   * - ``scan_*``
+     - ``clk``
+     - 590 ps
+     - 530 ps
+
+In mode ``shift`` every port has 4.0 ns of the 10 ns period.
+
+Hand-off constraints and timing models
+--------------------------------------
+
+The hand-off SDC files, one for ``func`` and one for ``shift``, hold the block's own
+constraints as the final database resolves them. The project's constraints find the
+register nearest the mean clock arrival each time they are read, with a helper of
+the sign-off tool. The views stage reads them on the final database with the
+extracted parasitics of both corners and the tree built, and writes them out again,
+so each port delay names its reference register and both clocks are propagated.
+The files read no other file and apply to the final netlist with its SPEF, for
+example in flat timing of the chip. In ``shift`` OpenSTA passes no edge through a
+clock gate whose test enable is held high, so it reports the registers behind the
+gates as unconstrained. The sign-off timing of the block times them.
+
+The Liberty models are written one corner a session from the ``func`` constraints
+without the input driver and the output load, which the chip supplies. They carry
+no on-chip variation for paths inside the block, are measured with an ideal edge at
+the clock pin, and keep only the longest path to each output. Against the block's
+own timing they are optimistic by up to 42 ps in input setup and 34 ps in input
+hold at SS (23 and 16 ps at FF), and by up to 16 ps in the longest and 15 ps in the
+shortest clock to output (Nashira-RTU run records, hand-off views). Paths that
+cross the block's ports must be closed in flat timing with the netlist, both SPEF
+files and the hand-off SDC, or with these margins added to the models.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9: 1.6 um wide, with a VDD
-and VSS pair every 5 um (VDD at x = 16.66 + 5k um, VSS 2.5 um east of each). M8
-carries 1.6 um straps with a pair every 10 um (VDD at y = 25 + 10k um, VSS 5 um
-north of each). Three M9 straps of each rail lie under every 16 um pad of that rail,
-and an M8 strap of the rail runs through the pad's centre. The block contains the
-chip's M8 and M9 grid over its own area, and the chip connects to those straps.
-Signals stay on M1 to M7.
+The block's supply pins are 26 VDD and 26 VSS straps on M9, 1.6 um wide, running from
+y = 2.151 to 177.129 um, with VDD at x = 6.66 + 5k um and VSS at x = 4.16 + 5k um
+(k = 0 to 25). M8 carries 1.6 um straps with a pair every 10 um. Three M9 straps of
+each rail lie under every 16 um pad of that rail, and an M8 strap of the rail runs
+through the pad's centre. The block contains the chip's M8 and M9 grid over its own
+area, and the chip connects to those straps. Signals stay on M1 to M7.
 
-Static IR drop is judged with the following assumption about the bumps, which
-the chip's bump map must match or improve on.
+Static IR drop is judged with the following assumption about the bumps, which the
+chip's bump map must match or improve on.
 
 .. list-table::
    :header-rows: 1
@@ -107,29 +215,38 @@ the chip's bump map must match or improve on.
    * - SRAM power
      - 1.5 mW per macro
 
-The block takes 3% per rail (21 mV) for the drop from the bump to the cell rails,
-including the M8 and M9 straps over its area. The drop in the bumps, the package and
-anything above the bump belongs to the chip and adds to it, so the chip must budget
-that share on top of the block's. The bank band is the densest part of the block, at
-about 3 W/mm2 against about 2 W/mm2 for the whole, and its grid is designed for
-3.5 W/mm2.
+The specification's 3% per rail (21 mV) is the block's share, from the bump to the
+cell rails, including the M8 and M9 straps over its area. The drop in the bumps, the
+package and the chip's grid above the bumps is the chip's share and adds to the
+block's, so the chip must keep its own budget on top of the 3%. The bank band is the
+densest part of the block, and its grid is designed for 3.5 W/mm2.
 
 Scan
 ----
 
-The block has eight scan chains of equal length, from ``scan_in[i]`` to
-``scan_out[i]``, shifted with ``scan_en`` high at 100 MHz. ``scan_en`` also opens
-every clock gate. Chain lengths are given with the hand-off views. The chain flops
-are SDFH cells, which invert through QN, so a chain with an odd number of flops
-returns its input inverted. One chain crosses from the AXI domain into the core
-domain through a lockup latch inside the block, so the chip needs no lockup latch
-between the chains. The reset synchronizer flops are not in any chain.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
+``scan_en`` high at 100 MHz. ``scan_en`` also opens every clock gate. Chains 0 and 1
+hold 1,451 flops and chains 2 to 7 hold 1,450. Chain 0 starts with the 121 AXI-domain
+flops and continues into the core domain through one lockup latch
+(``DLLx1_ASAP7_75t_L``, clocked by ``axi_clk`` and open while it is low), so the chip
+needs no lockup latch between the chains. The chain flops are SDFH cells, which
+invert through QN, so chains 0 and 1, with an odd count, return their input
+inverted. The reset synchronizer flops are in no chain.
+
+Register-file model
+-------------------
+
+The ``fakeregfile_128x64`` macro comes with a typical-only timing model (0.7 V, 25 C)
+whose tables are flat. The same figures are used at every corner, and the macro's
+power is taken as 1.5 mW. Every timing and power figure that involves the macros,
+including the macro arcs inside the block's SS and FF Liberty models, the power and
+the IR drop, is therefore an estimate and must be treated as such at the chip level.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final database of a clean checkout. None of
-them is committed.
+``make views`` builds every view from the final database of a clean checkout into
+``build/nashira_rtu/views``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -137,28 +254,63 @@ them is committed.
 
    * - View
      - Contents
-   * - GDS
-     - Layout of the routed block with its macros.
-   * - LEF
+   * - ``nashira_rtu.gds``
+     - Layout of the routed block. The register files are empty cells of their name.
+   * - ``nashira_rtu.lef``
      - Abstract with the outline, pins, M9 supply straps and obstructions.
-   * - Liberty, SS
+   * - ``nashira_rtu_ss.lib``
      - Timing model at 0.63 V, 100 C, for both clocks and every port.
-   * - Liberty, FF
+   * - ``nashira_rtu_ff.lib``
      - Timing model at the fast corner, for hold at the chip level.
-   * - Netlist
+   * - ``nashira_rtu.v``
      - Verilog netlist of the final block, with scan stitched.
-   * - SPEF
-     - Parasitics extracted from the routed block.
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
-   * - Pin order
-     - Each pin's edge, layer and position.
+   * - ``nashira_rtu_slow.spef``, ``nashira_rtu_fast.spef``
+     - Parasitics extracted from the routed block at each corner.
+   * - ``nashira_rtu_func.sdc``, ``nashira_rtu_shift.sdc``
+     - Stand-alone constraints of each mode (section Hand-off constraints and timing
+       models).
+   * - ``nashira_rtu.pins``
+     - Each pin's edge, layer and centre, south to north or west to east along each
+       edge, and the supply straps as ``top``.
 
-SRAM model
-----------
+``scripts/read_views.sh`` reads the views back as an integrator would and compares
+the models with the block's own timing.
 
-The ``fakeregfile_128x64`` macro comes with a typical-only timing model (0.7 V, 25 C)
-whose tables are flat. The same figures are used at every corner, and the macro's
-power is taken as 1.5 mW. Every timing and power figure that involves the macros,
-including the macro arcs inside the block's SS and FF Liberty models, is therefore an
-estimate and must be treated as such at the chip level.
+What sign-off leaves out
+------------------------
+
+The block passes the project's sign-off, whose checks state what they leave out:
+
+- The DRC deck runs on a sample of the die's windows, not on all of them, and does
+  not judge the rules that stock ASAP7 blocks break too.
+- ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
+  extracts no device. The register files have no layout and are taken as their LEF
+  pins.
+- Equivalence with the synthesized netlist and the comparison with the RTL hold with
+  ``scan_en`` low only.
+- Power activity comes from a zero-delay simulation, so glitch power is left out.
+
+Release figures
+---------------
+
+The figures below, and those above, come from the release run of release 1.0:
+the block rebuilt in a fresh clone from an empty build folder and signed off
+with SIGNOFF PASS (Nashira-RTU run records, release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Idle standard-cell power over full load, TT
+     - 5.42%
+   * - Worst setup slack of the accumulator loop, SS
+     - +304.6 ps
+   * - Worst setup slack of the stall path, SS
+     - +472.3 ps
+   * - SLVT share of the cells
+     - 0.70%
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.43% and 2.40%
+   * - Placed standard cells, against about 80,000 planned
+     - 81,404

@@ -467,3 +467,37 @@ models are written from it. The removal of the derates by
 read in its source. The models were not tried in a chip-level run, and no
 sign-off check ran. Figures that involve the register files rest on their
 typical-only model and are estimates.
+
+On the release database
+-----------------------
+
+The views stage of the release run (runs/08) wrote the views with these
+scripts, and its pin-order check passed (``pin order: 1155 signal pins and 52
+supply shapes match the LEF``). ``scripts/read_views.sh`` then read them back
+on the release database (553 s):
+
+::
+
+   sdc func: read alone on the netlist, nothing unmatched, clocks 2, propagated 2, no unconstrained endpoint
+   sdc shift: read alone on the netlist, nothing unmatched, clocks 2, propagated 2, 21939 unconstrained endpoints
+   block slow worst slack max 77.6
+   block slow worst slack min 23.0
+   block fast worst slack max 283.4
+   block fast worst slack min 7.3
+   insertion slow clk registers: mean 346.9 min 289.9 max 385.4 ps, 11483 pins
+   insertion slow axi_clk registers: mean 394.6 min 389.3 max 397.0 ps, 123 pins
+   insertion fast clk registers: mean 203.9 min 171.2 max 223.2 ps, 11483 pins
+   insertion fast axi_clk registers: mean 230.1 min 226.5 max 231.9 ps, 123 pins
+   crossing fast clk to axi_clk hold slack 7.3 ps at u_csr/s_axi_rdata[21]$_SDFF_PN0_/D
+   crossing fast axi_clk to clk hold slack 40.1 ps at u_status/push_seen$_DFF_P_/D
+   group      corner figure                   block     model model-block        ports, range
+   axi in     slow   setup                    111.8      69.4     -42.4    43, -42.4 to -21.0
+   stream in  slow   hold                     283.0     251.0     -32.0   514, -33.5 to -25.6
+   stream out slow   clock_to_output_max      632.6     623.3      -9.3   514, -15.9 to  -9.2
+   scan       slow   clock_to_output_min      537.5     549.2      11.7     8,  10.2 to  14.6
+   axi in     fast   setup                     34.4      11.2     -23.2    43, -23.3 to -11.8
+   stream in  fast   hold                     167.4     157.5      -9.9   514, -12.5 to  -9.6
+   PASS read_views
+
+The differences between model and block stay within those found above, and
+the integration notes take their figures from this run.
