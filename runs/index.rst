@@ -148,3 +148,13 @@ parasitics.
      - 0
      - 13,578
      - 05_first_full_pass
+   * - release run, clean rebuild
+     - 6a14187 (flow), bb79605 (sign-off)
+     - sign-off and own scripts
+     - +77.6 (sign-off)
+     - 0
+     - +7.3 (fast, sign-off)
+     - 0
+     - 0
+     - 13,578
+     - 08_release_run
