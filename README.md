@@ -12,11 +12,7 @@ model in `model/` bit for bit.
 
 ![Placed and routed Nashira-RTU, standard cells coloured by unit, banks 0 to 7 outlined](doc/layout.png)
 
-Final placement coloured by unit: ingress blue, write butterfly orange, bank
-registers brown, read butterfly red, transpose buffer teal, adder tree green,
-accumulator lanes yellow, drain and egress purple, sequencer pink, AXI target
-navy, clock tree and buffers grey; pins outside the die edge (ingress stream
-west, egress stream east, AXI, scan, clocks and resets south).
+Release layout by unit, drawn by `make image`: ingress blue, write butterfly orange, bank registers brown, read butterfly red, transpose buffer teal, adder tree green, accumulator lanes yellow, drain and egress purple, sequencer pink, AXI target navy, buffers grey, pins on the die edge.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
