@@ -21,9 +21,9 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 ## Status
 
 **Release 1.0, signed off.** In a fresh clone with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record` rebuilt the block from synthesis to GDS
-and the hand-off views and ran `signoff run signoff/nashira_rtu.toml`:
-SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and
+the Makefile rebuilt the block from synthesis to GDS, and
+`make signoff SIGNOFF_ARGS=--record` then built the hand-off views and ran
+`signoff run signoff/nashira_rtu.toml`: SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and
 record not applicable). Every own script that it runs after the command
 passed. On the same database, with those figures recorded in
 `runs/signoff.csv`, `signoff run signoff/nashira_rtu.toml --release` passed
@@ -69,8 +69,9 @@ Open, and the known limits of this release:
   typical-only model and are estimates.
 - The Liberty models are optimistic at the ports by up to 42 ps (input
   setup, SS), because they carry no on-chip variation inside the block and
-  an ideal clock edge. Paths across the ports are closed in flat timing
-  (integration notes, section Hand-off constraints and timing models).
+  an ideal clock edge. Paths across the ports must be closed in flat timing
+  at the chip (integration notes, section Hand-off constraints and timing
+  models).
 - Three mutants survive, and no test at the ports can see them (runs/08): a
   bank's write clock inverted (the write registers hold for the whole cycle,
   so the same writes happen half a cycle earlier), a drain clock gate whose
