@@ -2,8 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
-jobs=${JOBS:-6}
+threads=${THREADS:-4}
+jobs=${JOBS:-3}
 logs=build/ci
 mkdir -p $logs
 passed=0
