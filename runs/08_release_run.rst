@@ -265,28 +265,49 @@ CI time
 -------
 
 The last landing's CI took 1,667 s. Its critical path is the flow through
-detailed placement, since the bench, coverage and mutants finish beside it
-(450 s). CI now runs the early check on the global placement beside detailed
-placement, and the reset simulation beside the flow, at 8 flow threads. A
-fresh clone with an empty HOME, run by ``.ci/run`` at 4 flow threads and 3 jobs
-while an 8-thread route ran beside it, passed in 1,526 s:
+detailed placement, since the bench, coverage and mutants finish beside it in
+330 to 450 s. CI now runs the early check on the global placement beside
+detailed placement, and the reset simulation beside the flow. Three runs of
+``.ci/run`` in fresh clones with an empty HOME all passed with 8 items:
 
-::
+.. list-table::
+   :header-rows: 1
 
-   ok      model (1 s)
-   ok      gpl (1133 s)
-   ok      place (1509 s)
-   ok      floorplan (1520 s)
-   ...
-   ci: 8 passed, 0 failed in 1521 s
+   * - commit
+     - flow threads, sign-off jobs
+     - machine
+     - to global placement (s)
+     - to detailed placement (s)
+     - whole (s)
+   * - bb79605
+     - 4, 3
+     - an 8-thread route beside it
+     - 1,133
+     - 1,509
+     - 1,526
+   * - 24dc9a4
+     - 8, 6
+     - idle
+     - 1,404
+     - 1,803
+     - 1,820
+   * - c7fabf6
+     - 4, 3
+     - idle
+     - 1,194
+     - 1,608
+     - 1,628
 
-Synthesis, the power grid, global placement and detailed placement run in
-sequence (223, 108, 865 and 372 s in the release run, 1,509 s together in the
-CI run above), so the aim of 20 minutes is not met. Global placement spends most of
-its time in two timing-driven repairs and four routability passes, each of
-which was reverted (``GPL-0089 ... could not reach target``, final inflation
-0). Leaving the routability mode out would shorten it, but it changes the
-placement, so it waits for a later release with its own run.
+Global placement took 811 s at 4 threads and about 1,000 s at 8 on an idle
+machine. It runs mostly on one thread (two timing-driven repairs and four
+routability passes, each of which was reverted with ``GPL-0089 ... could not
+reach target`` and no inflation left), and its result is the same at 4 and 8
+threads, so CI now uses 4 flow threads and 3 jobs. Moving the early check off
+the critical path saved about a minute against the last landing, and the aim
+of 20 minutes is not met: synthesis, the power grid, global and detailed
+placement take about 26 minutes in sequence. Leaving the routability mode
+out would shorten global placement, but it changes the placement, so it waits
+for a later release with its own run.
 
 Release check
 -------------

@@ -83,8 +83,8 @@ Open, and the known limits of this release:
   most on scan chain links that cross between clock-gate subtrees and on the
   stream inputs (runs/06). Stitching the chains by clock gate would remove
   most of the first kind; this release does not do it.
-- CI takes about 25 minutes against an aim of 20. Global placement is most of
-  it (runs/08).
+- CI takes about 27 minutes (1,628 s in a fresh clone) against an aim of 20.
+  Global placement, mostly on one thread, is half of it (runs/08).
 
 ## RTL freeze
 
