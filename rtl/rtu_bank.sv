@@ -25,6 +25,8 @@ module rtu_bank (
   logic        read_request;
   logic [6:0]  macro_read_address;
   logic        macro_read_enable;
+  logic        macro_write_clk;
+  logic        macro_read_clk;
   logic        read_done;
   logic [63:0] macro_read_data;
 
@@ -73,11 +75,27 @@ module rtu_bank (
   // a held read side issues no read, so the macro output keeps the pending data
   assign macro_read_enable = read_request & advance;
 
+  // register file clocks
+  rtu_clock_gate u_macro_write_gate (
+    .clk       (macro_clk),
+    .enable    (macro_write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_write_clk)
+  );
+
+  rtu_clock_gate u_macro_read_gate (
+    .clk       (macro_clk),
+    .enable    (macro_read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_read_clk)
+  );
+
   rtu_sram_128x64 u_sram (
-    .clk           (macro_clk),
+    .write_clk     (macro_write_clk),
     .write_enable  (macro_write_enable),
     .write_address (macro_write_address),
     .write_data    (macro_write_data),
+    .read_clk      (macro_read_clk),
     .read_enable   (macro_read_enable),
     .read_address  (macro_read_address),
     .read_data     (macro_read_data)

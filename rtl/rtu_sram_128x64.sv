@@ -1,16 +1,17 @@
 module rtu_sram_128x64 (
-  input  logic        clk,
+  input  logic        write_clk,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
+  input  logic        read_clk,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data
 );
 
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),
