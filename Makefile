@@ -65,7 +65,7 @@ scan: pdn
 	$(call stage,scan,$(STAMPS)/pdn flow/scan_swap.tcl $(COMMON),$(BUILD)/4_scan.odb,$(OPENROAD) flow/scan_swap.tcl)
 
 gpl: scan
-	$(call stage,gpl,$(STAMPS)/scan flow/gpl.tcl $(COMMON),$(BUILD)/5_gpl.odb,$(OPENROAD) flow/gpl.tcl)
+	$(call stage,gpl,$(STAMPS)/scan flow/gpl.tcl flow/scan_stitch.tcl $(COMMON),$(BUILD)/5_gpl.odb,$(OPENROAD) flow/gpl.tcl)
 
 place: gpl
 	$(call stage,place,$(STAMPS)/gpl flow/place.tcl $(COMMON),$(BUILD)/6_place.odb,$(OPENROAD) flow/place.tcl)

@@ -26,22 +26,21 @@ foreach inst [$block getInsts] {
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # outline
-set utilization 0.53
-set aspect 1.3
 set site 0.054
 set bank_height 33.6
 set bank_width 8.36
 set west_strip 10.0
 set channel 24.0
 set halo 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect)}]
+# the outline is frozen at RTL freeze: 53% of the frozen netlist's area with
+# scan flops gave 2,437 sites by 81 double rows, and later netlists keep it
+set core_width [expr {2437 * $site}]
+set core_height [expr {81 * 2.16}]
 set stack_height [expr {4 * ($bank_height + 2 * $halo)}]
 if {$core_height < $stack_height} {
-  set core_height $stack_height
+  error "core height $core_height is below the bank stack's $stack_height"
 }
-set core_height [expr {ceil($core_height / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / $site) * $site}]
+puts [format "starting utilization %.1f%% of the frozen core" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set ratio [expr {$core_height / $core_width}]
 puts [format "core %.2f x %.2f um, height/width %.3f" $core_width $core_height $ratio]
 if {$ratio < 1.0 || $ratio > 1.5} {
