@@ -75,6 +75,14 @@ module rtu_bank (
   // a held read side issues no read, so the macro output keeps the pending data
   assign macro_read_enable = read_request & advance;
 
+  // the two clock gates may skew wclk against rclk, so one address is never
+  // written and read at the same edge
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      write_read_apart : assert (!(macro_write_enable && macro_read_enable && macro_write_address == macro_read_address));
+    end
+  end
+
   // register file clocks
   rtu_clock_gate u_macro_write_gate (
     .clk       (macro_clk),
