@@ -64,6 +64,13 @@ set removal_rules {
   {{synthesized tie cells removed} {^TIE}}
 }
 
+# hold buffers fed from an input port, by port name, first match wins
+set port_rules {
+  {{stream inputs} {^(in_|out_ready$)}}
+  {{AXI inputs} {^s_axi_}}
+  {{other inputs} {.}}
+}
+
 proc read_block {path} {
   if {![file exists $path]} {
     error "database $path not found"
@@ -94,34 +101,54 @@ proc first_match {rules name} {
   return ""
 }
 
+proc added_buffer {inst synth_masters} {
+  return [expr {![dict exists $synth_masters [$inst getName]] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]}]
+}
+
 # Scan inputs, the lockup latch and the scan outputs end paths that exist in
-# shift alone. A hold buffer's fan-out is followed through further buffers.
-proc fan_out_reach {inst} {
-  set pending [list [[$inst findITerm Y] getNet]]
+# shift alone. A hold buffer's fan-out is followed through the buffers and
+# inverters that the flow added.
+proc fan_out_reach {inst synth_masters} {
+  set pending [list $inst]
+  set visited [dict create]
   set chain 0
   set functional 0
   while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        incr chain
-      } else {
-        incr functional
+    set pending [lassign $pending driver]
+    if {[dict exists $visited [$driver getId]]} {
+      error "the fan-out of [plain $inst] loops through [plain $driver]"
+    }
+    dict set visited [$driver getId] 1
+    set net [[$driver findITerm Y] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        incr loads
+        if {[string match scan_out* [$bterm getName]]} {
+          incr chain
+        } else {
+          incr functional
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[added_buffer $load $synth_masters]} {
+          lappend pending $load
+        } elseif {($pin eq "SI" && [regexp {^SDF} $master]) || ($pin eq "D" && [$load getName] eq "scan_lockup")} {
+          incr chain
+        } else {
+          incr functional
+        }
       }
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend pending [[$load findITerm Y] getNet]
-      } elseif {($pin eq "SI" && [regexp {^SDF} $master]) || ($pin eq "D" && [$load getName] eq "scan_lockup")} {
-        incr chain
-      } else {
-        incr functional
-      }
+    if {!$loads && $driver eq $inst} {
+      error "[plain $inst] drives no load"
+    } elseif {!$loads} {
+      error "[plain $driver] in the fan-out of [plain $inst] drives no load"
     }
   }
   if {$chain && !$functional} {
@@ -132,8 +159,37 @@ proc fan_out_reach {inst} {
   return functional
 }
 
+# input port in front of a hold buffer, empty when a cell drives it
+proc source_port {inst synth_masters} {
+  set driver $inst
+  set visited [dict create]
+  while {![dict exists $visited [$driver getId]]} {
+    dict set visited [$driver getId] 1
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" && $driver eq $inst} {
+      error "[plain $inst] has no input net"
+    } elseif {$net eq "NULL"} {
+      error "[plain $driver] in front of [plain $inst] has no input net"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      error "net [$net getName] in front of [plain $inst] has no driver"
+    }
+    set driver [$output getInst]
+    if {![added_buffer $driver $synth_masters]} {
+      return ""
+    }
+  }
+  error "the fan-in of [plain $inst] loops through [plain $driver]"
+}
+
 proc breakdown {} {
-  global synth_database database synth_report unit_rules kind_rules removal_rules
+  global synth_database database synth_report unit_rules kind_rules removal_rules port_rules
 
   set synth [read_block $synth_database]
   set dbu [$synth getDbUnitsPerMicron]
@@ -217,6 +273,7 @@ proc breakdown {} {
     dict set kinds [lindex $rule 1] [list [lindex $rule 0] 0 0.0]
   }
   set present [dict create]
+  set hold_buffers {}
   set unmatched {}
   foreach inst [$block getInsts] {
     set key [$inst getName]
@@ -236,13 +293,16 @@ proc breakdown {} {
     foreach rule $kind_rules {
       lassign $rule group row rule_origin name_pattern master_pattern reach
       if {$origin ne $rule_origin || ![regexp $name_pattern $name] || ![regexp $master_pattern [$master getName]]} continue
-      if {$reach ne "" && [fan_out_reach $inst] ne $reach} continue
+      if {$reach ne "" && [fan_out_reach $inst $synth_masters] ne $reach} continue
       set kind $row
       break
     }
     if {$kind eq ""} {
       lappend unmatched "$name ([$master getName], $origin)"
       continue
+    }
+    if {[string match "hold buffers*" $kind]} {
+      lappend hold_buffers $inst
     }
     lassign [dict get $kinds $kind] group cells area
     dict set kinds $kind [list $group [incr cells] [expr {$area + [footprint $master $dbu]}]]
@@ -322,6 +382,46 @@ proc breakdown {} {
   puts [format "%-38s %7d  cells of the stage reports" "  without taps" [incr count -[dict get $left_out taps]]]
   puts [format "%-38s %7d  placed standard cells" "  without register files" [incr count -[dict get $left_out macros]]]
   puts [format "%-38s %7d  cells of the SLVT share" "  without tie cells" [incr count -[dict get $left_out ties]]]
+
+  # hold buffers by the pins they feed and the driver in front
+  set reach_rows {shift {scan chain links only} both {scan links shared with a functional path}}
+  foreach row [concat [dict values $reach_rows] [lmap rule $port_rules {lindex $rule 0}] {{register to register}}] {
+    dict set paths $row {0 0.0}
+  }
+  foreach inst $hold_buffers {
+    set reach [fan_out_reach $inst $synth_masters]
+    set port [source_port $inst $synth_masters]
+    if {[dict exists $reach_rows $reach]} {
+      set row [dict get $reach_rows $reach]
+    } elseif {$port ne ""} {
+      set row [first_match $port_rules $port]
+    } else {
+      set row {register to register}
+    }
+    lassign [dict get $paths $row] cells area
+    dict set paths $row [list [incr cells] [expr {$area + [footprint [$inst getMaster] $dbu]}]]
+  }
+
+  puts ""
+  puts [format "%-42s %7s %10s" "hold buffer path" cells "area um2"]
+  set total 0
+  set total_area 0.0
+  dict for {row entry} $paths {
+    lassign $entry cells area
+    puts [format "%-42s %7d %10.1f" $row $cells $area]
+    incr total $cells
+    set total_area [expr {$total_area + $area}]
+  }
+  puts [format "%-42s %7d %10.1f" total $total $total_area]
+  set hold_count 0
+  dict for {row entry} $kinds {
+    if {[string match "hold buffers*" $row]} {
+      incr hold_count [lindex $entry 1]
+    }
+  }
+  if {$total != $hold_count} {
+    error "the paths hold $total hold buffers, the kinds $hold_count"
+  }
 }
 
 if {[catch breakdown message]} {
