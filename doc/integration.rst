@@ -212,14 +212,53 @@ chip's bump map must match or improve on.
      - three points, 6 um apart, on each of the three M9 straps of the rail under each pad
    * - Supply and corner
      - 0.7 V at TT, at the power of the sustained workload
-   * - SRAM power
-     - 1.5 mW per macro
+   * - Register-file power
+     - The typical model's power plus 1.5 mW per macro, 6.22 mW per macro in
+       release 1.0
 
 The specification's 3% per rail (21 mV) is the block's share, from the bump to the
 cell rails, including the M8 and M9 straps over its area. The drop in the bumps, the
 package and the chip's grid above the bumps is the chip's share and adds to the
 block's, so the chip must keep its own budget on top of the 3%. The bank band is the
 densest part of the block, and its grid is designed for 3.5 W/mm2.
+
+The block's power at the sustained workload, as signed off, is the sum of the
+standard cells, the register files by their typical model, and the specification's
+1.5 mW for each register file. Sign-off adds the 1.5 mW to the model's figure
+instead of replacing it. The static IR drop is computed at that same power, so each
+register file draws about 6.2 mW in the analysis, more than the specification's
+1.5 mW, and the drop is on the conservative side. The idle ratio covers the standard
+cells only. Every figure that includes the register files rests on their
+typical-only model and is an estimate (section Register-file model). How the parts
+are read from the sign-off figures is given in the Nashira-RTU specification,
+section Power figures.
+
+.. list-table:: Power at TT (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Release 1.0
+   * - Standard cells at full load
+     - 26.66 mW
+   * - Register files by their typical model at full load, eight macros
+     - 37.78 mW
+   * - Added share, 8 x 1.5 mW
+     - 12.00 mW
+   * - Block power at full load, as signed off
+     - 76.44 mW
+   * - Each register file in the IR-drop analysis
+     - 6.22 mW
+   * - Standard cells at idle
+     - 1.44 mW
+   * - Register files by their typical model at idle, eight macros
+     - 37.63 mW
+
+The full-load figures are those of sign-off. The idle figures come from the
+project's idle-power script on the same database, with the clock running and no
+traffic (Nashira-RTU run records, release run). The register files draw nearly as
+much at idle as at full load, because their model puts almost all of its power on
+the two clock pins, which toggle in every cycle.
 
 Scan
 ----
@@ -237,10 +276,12 @@ Register-file model
 -------------------
 
 The ``fakeregfile_128x64`` macro comes with a typical-only timing model (0.7 V, 25 C)
-whose tables are flat. The same figures are used at every corner, and the macro's
-power is taken as 1.5 mW. Every timing and power figure that involves the macros,
-including the macro arcs inside the block's SS and FF Liberty models, the power and
-the IR drop, is therefore an estimate and must be treated as such at the chip level.
+whose tables are flat. The same figures are used at every corner. Its power tables
+give about 4.7 mW per macro at the workload, to which sign-off adds the
+specification's 1.5 mW (section Power). Every timing and power figure that involves
+the macros, including the macro arcs inside the block's SS and FF Liberty models, the
+power and the IR drop, is therefore an estimate and must be treated as such at the
+chip level.
 
 Hand-off views
 --------------

@@ -936,10 +936,14 @@ straps of each rail lie under every bump pad of that rail, and an M8 strap of th
 passes through the centre of each of its pads.
 
 Static IR drop is computed at the workload's power at TT (0.7 V), where the 3% limit
-per rail is 21 mV. Each SRAM is taken as 1.5 mW. The rails are fed at the chip's
-bumps, assumed 50 um apart for each rail with 16 um pads, as points on the M9 straps
-under each pad. Modelling them as whole straps would hide the drop along M9 between
-bumps.
+per rail is 21 mV. The limit holds with each register file taken as 1.5 mW. Sign-off
+adds these 1.5 mW to the power that the register files' typical model already gives
+each macro, rather than replacing it, so the drop is computed at about 6.2 mW per
+register file (section Power figures). The analysis draws more current in the bank
+band than the limit assumes, and the computed drop is on the conservative side. The
+rails are fed at the chip's bumps, assumed 50 um apart for each rail with 16 um pads,
+as points on the M9 straps under each pad. Modelling them as whole straps would hide
+the drop along M9 between bumps.
 
 .. list-table:: IR-drop estimate of the plan
    :header-rows: 1
@@ -975,6 +979,62 @@ so the grid is denser there, with added M7 and M8 straps. The figures above were
 made on the estimated outline. The drop is estimated again from the synthesized
 power on the built outline before the floorplan is frozen, and it is judged at
 sign-off on the routed block.
+
+Power figures
+~~~~~~~~~~~~~
+
+Power is computed at TT (0.7 V) on the final netlist with its extracted parasitics,
+from the activity of the sustained workload run. The figures in use contain
+different parts of the block.
+
+.. list-table:: Contents of the power figures
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Figure
+     - Contains
+     - Workload window
+   * - Sign-off power
+     - Standard cells, the register files by their typical model, and 1.5 mW added
+       for each register file
+     - Full load
+   * - Static IR drop
+     - The sign-off power, placed instance by instance, so each register file draws
+       its model's power plus 1.5 mW
+     - Full load
+   * - Idle ratio
+     - Standard cells only
+     - Idle over full load
+
+The parts of the sign-off power are read from its figures as follows. The standard
+cells are the sum of ``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``. The sum of ``internal_power_mw``, ``switching_power_mw``
+and ``leakage_power_mw`` covers the standard cells and the register files by their
+model, so ``power_mw`` less that sum is the added share. ``macro_power_mw`` holds the
+register files by their model plus the added share.
+
+.. list-table:: Sign-off power at full load, TT (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Release 1.0
+   * - Standard cells
+     - 26.66 mW
+   * - Register files by their typical model, eight macros
+     - 37.78 mW
+   * - Added share, 8 x 1.5 mW
+     - 12.00 mW
+   * - Sign-off power
+     - 76.44 mW
+   * - Each register file in the IR-drop analysis
+     - 6.22 mW
+
+Every figure that includes the register files is an estimate, because their model
+is typical-only and its tables are flat. By that model each register file draws
+about 4.7 mW, nearly all of it at its two clock pins, which toggle in every cycle
+with or without traffic. Static drop is linear in the currents, so the drop computed
+with 6.2 mW per register file is at least the drop with the 1.5 mW of the limit.
 
 Timing budgets
 --------------
