@@ -35,8 +35,4 @@ report_checks -from $stall_flops -to $gate_enables -group_path_count 3 -format e
 report_checks -from $stall_flops -to $gate_enables -digits 1
 sta::redirect_file_end
 
-# global-route congestion
-set_global_routing_layer_adjustment M2-M7 0.3
-global_route -verbose -allow_congestion -congestion_report_file $build/reports/6_place_congestion.rpt
-
 stage_report 6_place
