@@ -125,13 +125,16 @@ can begin at any row.
 Banks
 ~~~~~
 
-Each bank is one ``fakeregfile_128x64`` macro with its write port and read port
-both on ``clk``. The read address, read enable and write registers sit next to the
-macro's pins, and the macro output is itself a pipeline stage. A bank read is
-started only in a cycle in which the read side advances, because a read done while
-the pipeline is held would replace data that has not yet moved on. The macro keeps
-``rdata_out`` when no read is done. Banks with no access in a cycle keep
-``ren_in`` and ``wen_in`` low and their clocks gated.
+Each bank is one ``fakeregfile_128x64`` macro whose write clock ``wclk`` and read
+clock ``rclk`` each come from a clock gate on ``clk``. The write clock gate is
+enabled by the registered write enable that drives ``wen_in``, and the read clock
+gate by the read enable that drives ``ren_in``, so a macro clock pin sees an edge
+only in a cycle in which its port works. The read address, read enable and write
+registers sit next to the macro's pins, and the macro output is itself a pipeline
+stage. A bank read is started only in a cycle in which the read side advances,
+because a read done while the pipeline is held would replace data that has not yet
+moved on. The macro keeps ``rdata_out`` when no read is done. Banks with no access in
+a cycle keep ``ren_in`` and ``wen_in`` low and both macro clocks stopped.
 
 A row is read only after its macro write has happened, and it is overwritten only
 after it has been released, so a read and a write of one address never fall in the
@@ -585,7 +588,8 @@ Every register group of about 64 flops has its own ``rtu_clock_gate``. The enabl
 a data group is "advance and the incoming data is valid". The enable of a control
 group has the domain's reset ORed in, so gated control flops are reset at the same
 edge as every other control flop whatever the stall. The synthesized 8-lane design
-has about 11,600 flops and 223 clock gates. With no job, only the clock tree above
+has about 11,600 flops and 239 clock gates, 16 of them on the register files' write
+and read clocks. With no job, only the clock tree above
 the gates, the sequencer, the AXI target and leakage draw power. The idle
 standard-cell power, with the clock running and no traffic, must be at most 15% of
 sustained full load at TT. The workload run has a marked idle window for that
@@ -710,11 +714,16 @@ Scan
 Full scan uses eight chains of equal length, about 1,450 flops each. Every flop
 except the synchronizer flops of ``rtu_sync`` is replaced by an SDFH cell. These
 cells output through QN, so the shifted data is inverted at every flop of a chain,
-and the shift simulation accounts for that. The AXI-domain flops (about 250) fill the
-start of one chain, which continues into core-domain flops through a ``DLLx1`` lockup
-latch. Chains are stitched by location after global placement. ``scan_en`` drives
-the SE pin of every clock gate, so all gates are open during shift. In the ``shift``
-mode both clocks run at 100 MHz, and a full load of the chains takes about 15 us.
+and the shift simulation accounts for that. The 121 AXI-domain flops fill the start
+of one chain, which continues into core-domain flops through a ``DLLx1`` lockup
+latch. Chains are stitched after global placement, clock gate by clock gate. The
+flops of one gate follow each other along a short path, and the gates follow each
+other along a serpentine of their centres. A shift link then joins flops of two
+different gated subtrees only where one gate's flops end (about 225 links), and the
+other links see the small skew inside one subtree and need no hold buffer.
+``scan_en`` drives the SE pin of every clock gate, so all gates are open during
+shift. In the ``shift`` mode both clocks run at 100 MHz, and a full load of the
+chains takes about 15 us.
 
 Floorplan
 ---------
