@@ -105,7 +105,10 @@ database, with the fault cases:
    idle ratio 5.42% (limit 15%)
 
 Every fault case was caught, including both idle-ratio cases (section Fault
-cases). The whole ``make signoff`` took 37 minutes.
+cases). That ``make signoff`` took 37 minutes because every stage up to the
+final database had already run in the first make; from an empty folder the
+whole ``make signoff`` took 14,712 s at commit ae6e84c (section Against
+runs/05, correction), with route 4,273 s and eco 3,865 s.
 
 Against runs/05
 ---------------
@@ -161,21 +164,33 @@ load window of 149 to 1,722 ns.
 The figures differ slightly from runs/05 although the scripts of every stage
 are the same. The placed databases are equal byte for byte. The clock-tree
 stage writes the same log, but its database differs, and from global routing
-on the two runs part. Thread count is not the cause: the clock-tree stage run
-again at 4 threads on the release run's placement wrote a database equal byte
-for byte to the release run's (8 threads), and global routing of that tree at
-10 threads gave exactly the release run's global route (81,368 cells, +33.5
-setup and +9.9 hold at FF, no overflow). The runs/05 clock-tree database was
-written at 19:26 on the day of runs/03, two minutes before the commit that
-added the stage (d774368), and the stamps of every stage from floorplan to
-route in that build folder carry one time, 21:14, later than any of those
-runs, so they were written again without a run. That database can therefore
-not be shown to come from the committed scripts, and it is the most likely
-cause of the difference. The release run is the first in which every stage
-ran from committed scripts in one folder. No missing input was found: the
-second make found every stage up to the final database unchanged, as it
-should. The Makefile now runs every stage at 8 threads by default, the count
-of this run.
+on the two runs part. The clock-tree stage run again at 4 threads on the
+release run's placement wrote a database equal byte for byte to the release
+run's (8 threads), and global routing of that tree at 10 threads gave exactly
+the release run's global route (81,368 cells, +33.5 setup and +9.9 hold at FF,
+no overflow).
+
+Correction (release 1.1). This record first concluded that the runs/05
+clock-tree database was not made by the committed scripts, because of the dates
+of that database and of the stage stamps. That does not hold. ``make signoff``
+run again on commit ae6e84c in a fresh clone, with ``build/`` on a new empty
+folder and the default thread counts (8 and 8) on a host of 15 cores and 48 GB,
+gave "SIGNOFF PASS nashira_rtu: 29 passed" and "own checks: 8 passed, 0 failed"
+in 14,712 s, with the figures of runs/05 and not those of this run: setup +75.3 /
++211.9 / +282.3, hold +15.1 / +10.7 / +7.6 at SS / TT / FF, port skew 43.9 ps,
+81,409 placed cells, 472,421 um of wire, stall path +467.9 ps. The committed
+scripts therefore reproduce runs/05, and it is this release run that parted from
+it, from the clock-tree stage on, for a reason that is still not known. A third
+run of the release 1.0 clock-tree script on the release 1.0 placement, at 8
+threads on a host of the same kind, wrote a database that equals neither of the
+two (same size as runs/05's, different content). The clock-tree stage's result
+therefore depends on more than its inputs and its pinned thread count: the
+host (core count or processor) or the run itself. ``clock_tree_synthesis`` has
+no seed or setting that the project could pin to make it repeat, so none was
+found. Every later stage takes the tree as input and follows it. A clean
+rebuild therefore gives figures a few ps from the recorded ones, within the
+tolerance of the sign-off record. From release 1.1 on, every run record
+names its host.
 
 Cells
 -----
