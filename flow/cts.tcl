@@ -14,29 +14,47 @@ set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [all_clocks]
 
 # register file clocks
-# the macros' clock pins come off the tree and are hung back on after it, so
-# that the tree builder does not balance them against the flops
+# each macro's wclk and rclk come from a clock gate of their own. The clock
+# pins of those 16 gates come off the tree and are hung back on after it, so
+# that the tree builder does not balance the macros against the flops
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lappend macros $inst
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
+  set gates {}
+  foreach pin {wclk rclk} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$pin is not driven by a clock gate alone"
+    }
+    [$driver findITerm CLK] disconnect
+    lappend gates $pin $driver
   }
+  lappend macro_gates $gates
 }
 
 # trees for clk and axi_clk
+# Without -dont_use_dummy_load the tree builder hangs about 1,090 inverters on
+# the leaf nets to even out their load, so that sibling buffers switch
+# alike. They switch in every cycle, idle or not. Without them it balances
+# the leaves with about 44 delay buffers instead (runs/10).
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# each macro is clocked one stage of the tree above the clock gate of its
-# write registers, so that its 50 ps of input hold is met by skew rather than
-# by delay cells on about 600 inputs
+# each macro's two clock gates are clocked two stages of the tree above the
+# clock gate of its write registers, so that the macro's 50 ps of input hold
+# is met by skew rather than by delay cells on about 600 inputs. A macro
+# clock pin loads its gate with 25 fF, which an ICGx1 drives in about 150 ps
+# at SS, so a buffer beside the pin drives it and the gate sees one buffer
+# input; with that buffer the gate and buffer take about 40 ps, and the
+# second stage above the write registers' gate restores the lead.
+set tap_levels 2
 set macro_buffer BUFx12f_ASAP7_75t_L
-set tap_levels 1
 set bank 0
-foreach inst $macros {
+foreach inst $macros gates $macro_gates {
   set name [$inst getName]
   set launch [get_fanin -to [get_pins $name/wdata_in*] -startpoints_only -only_cells]
   set register [sta::sta_to_db_inst [lindex $launch 0]]
@@ -55,19 +73,51 @@ foreach inst $macros {
     set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
   }
 
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$bank]
-  set macro_clock [odb::dbNet_create $block macro_clock_$bank]
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $macro_clock
-  [$inst findITerm rclk] connect $macro_clock
-  [$inst findITerm wclk] connect $macro_clock
-  set pin_box [[$inst findITerm wclk] getBBox]
+  # gate and buffer sit beside the clock pin that they drive
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {[$pin_box xMin] + $side * $dbu}] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "$name clocked from [$tap getName] ahead of [$gate getName]"
-  incr bank
+  dict for {pin macro_gate} $gates {
+    [$macro_gate findITerm CLK] connect $tap
+    set gated [[$macro_gate findITerm GCLK] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$bank]
+    set macro_clock [odb::dbNet_create $block macro_clock_$bank]
+    [$inst findITerm $pin] disconnect
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $macro_clock
+    [$inst findITerm $pin] connect $macro_clock
+    set pin_box [[$inst findITerm $pin] getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] + $side * $dbu}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $macro_gate setLocation [expr {[$pin_box xMin] + 3 * $side * $dbu}] [$pin_box yMin]
+    $macro_gate setPlacementStatus PLACED
+    incr bank
+  }
+  puts "$name clock gates [[dict get $gates wclk] getName] and [[dict get $gates rclk] getName] clocked from [$tap getName] ahead of [$gate getName]"
 }
+# stream input registers early
+# The minimum input delay is 0 from the mean clock arrival, so an ingress
+# register clocked after the mean needs hold delay on its input. The 16 clock
+# gates of the ingress head and tail registers are clocked one stage of the
+# tree higher, which puts those 1,024 registers about 25 ps (SS) and 10 ps
+# (FF) before the mean, inside the port-register window of 58.8 ps.
+# Two stages put them 60 ps before it at SS, outside the window (runs/10).
+set early_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ingress/g_group\\\[\d\\\]\.u_(head|tail)_gate/u_icg$} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] is not clocked from a tree buffer"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+  incr early_gates
+}
+if {$early_gates != 16} {
+  error "$early_gates ingress clock gates found, 16 expected"
+}
+puts "ingress clock gates clocked one tree stage early: $early_gates"
+
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
