@@ -7,7 +7,10 @@ such a case, with the fix made to the plan, which is now the Nashira-RTU
 specification, and the run that must show the fix. Rows DR-1 to DR-16 come from the
 first pass, rows R2-1 to R2-4 from a second pass over the fixed plan, and R-17 was
 found when the job rules were written out in full. R-18 was found at trial
-synthesis. Bench runs are named by their test argument, and flow items by the check
+synthesis. Rows R11-1 to R11-4 come from the review of the change that gates the
+register files' clocks (release 1.1), held on the requirements and the changed part
+of the plan alone; the cases that it worked through and found sound are listed
+after the table. Bench runs are named by their test argument, and flow items by the check
 or the record in ``runs/`` that covers them. A bench result of "passes" means that
 the run passes in the bench check of sign-off on the 8-lane RTL, where all 12 runs
 pass.
@@ -250,3 +253,51 @@ pass.
      - 70,149 cells after synthesis at 8 lanes, and the planned size corrected to
        about 70,000 synthesized and 80,000 placed cells. Cells by unit and the
        cells that the flow adds are counted by ``scripts/cell_breakdown.tcl``.
+   * - R11-1
+     - With a clock gate between the tree and each macro clock pin, the macro's
+       50 ps input hold against the write registers is met only if the gate's
+       clock still leads the write registers' clock by the hold time and the
+       derate. Nothing in the plan showed that lead with the gate's own delay in it.
+     - minor
+     - The clock tree stage clocks both macro gates of a bank one tree stage above
+       the clock gate of the bank's write registers, and the stage report gives
+       the lead of each macro clock over its write registers at both corners.
+     - the macro lead lines of the clock-tree stage report, sign-off ``slack``
+       (hold at every corner)
+     - See the release 1.1 run record in ``runs/``.
+   * - R11-2
+     - ``wclk`` and ``rclk`` now come from two gates that can skew against each
+       other. A write and a read of one address at one edge would then read old
+       or new data by the skew.
+     - minor
+     - The plan already rules that case out (specification, section Banks): a row
+       is read only after its write and written only after its release. Each bank
+       now asserts it.
+     - assertion ``write_read_apart`` in ``rtu_bank``, in all 12 bench runs; a copy
+       of the bank that reads the address being written fails it in every run
+     - Passes in all 12 runs on the RTL.
+   * - R11-3
+     - A stuck-at fault on a macro clock gate's enable or output cannot be seen at
+       a scan capture, because the register file is a black box to the scan chains.
+     - minor
+     - None in this release. The 16 gates are listed as untested by scan.
+     - list of untested faults in the integration notes, section Scan
+     - Open: no scan test reaches these 16 gates.
+   * - R11-4
+     - The plan counted the register files' clock saving in the idle power ratio,
+       which takes standard cells only, and left out that 16 gate clock pins now
+       switch at idle where 8 buffers did.
+     - minor
+     - The power figures say what each contains (specification, section Power
+       figures): the register-file saving is macro power, by the typical model, and
+       the idle ratio stays a standard-cell figure.
+     - sign-off ``power`` figure lines, ``scripts/idle_ratio.sh``
+     - See the release 1.1 run record in ``runs/``.
+
+Cases that the review of the register-file clock gates worked through and found
+sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes
+during a long stall; a reset of the core domain alone and of the AXI domain alone;
+scan shift and capture (``scan_en`` opens every gate); the gate enable's setup at the
+gate's early clock (at least +387 ps for a read gate and about +900 ps for a write
+gate at placement); the enable's hold at the gate's latch; no glitch on a gated
+clock; and shift hold.

@@ -272,6 +272,12 @@ needs no lockup latch between the chains. The chain flops are SDFH cells, which
 invert through QN, so chains 0 and 1, with an odd count, return their input
 inverted. The reset synchronizer flops are in no chain.
 
+The chains see no register file: each macro is a black box to scan. A stuck-at
+fault on the enable or the output of the 16 clock gates in front of the macros'
+``wclk`` and ``rclk`` pins therefore reaches no scan flop at capture, and scan
+does not test these 16 gates. A memory test at the chip, which writes and reads
+every bank, covers them.
+
 Register-file model
 -------------------
 

@@ -590,7 +590,11 @@ group has the domain's reset ORed in, so gated control flops are reset at the sa
 edge as every other control flop whatever the stall. The synthesized 8-lane design
 has about 11,600 flops and 239 clock gates, 16 of them on the register files' write
 and read clocks. With no job, only the clock tree above
-the gates, the sequencer, the AXI target and leakage draw power. The idle
+the gates, the sequencer, the AXI target and leakage draw power. The clock tree is
+built without dummy loads: the tree builder would hang about 1,090 inverters on the
+leaf nets to even out their load so that sibling buffers switch alike, and those
+switch in every cycle. Without them it balances the leaves with about 44 delay
+buffers. The idle
 standard-cell power, with the clock running and no traffic, must be at most 15% of
 sustained full load at TT. The workload run has a marked idle window for that
 measurement.
@@ -1065,11 +1069,14 @@ Hold is met at SS and at FF. Minimum port delays are 0.
      - 1176 - 35 uncertainty - about 100 clock-to-output and setup, less 5% derate
      - about 990 ps
    * - Stream inputs to their flops
-     - 1176 - 590 input delay - 35
-     - 551 ps
-   * - Live ``out_ready`` (and ``in_valid``) to clock-gate enables
-     - 551 - about 50 gate setup - about 120 early clock of the gates
+     - 1176 - 590 input delay - 35 - about 25 early clock of the ingress registers
+     - about 525 ps
+   * - Live ``out_ready`` to egress clock-gate enables
+     - 1176 - 590 - 35 - about 50 gate setup - about 120 early clock of the gates
      - about 380 ps
+   * - Live ``in_valid`` to ingress clock-gate enables
+     - about 380 - about 25 early clock of the ingress registers
+     - about 355 ps
    * - Stream outputs from their flops
      - 1176 - 530 output delay - 35
      - 611 ps
@@ -1089,11 +1096,30 @@ Hold is met at SS and at FF. Minimum port delays are 0.
 The accumulator loop and the stall path are reported as separate figures at
 sign-off. The ``fakeregfile_128x64`` model needs 50 ps of hold and 50 ps of setup at
 each input and gives its output 218 ps after the clock. Rather than pad about 600
-macro inputs with delay cells, the macros' clock pins are taken from a tap of the
-tree about 60 ps earlier than the bank registers. That covers 50 ps of hold plus
-8 ps of uncertainty less the registers' minimum clock-to-output. The SRAM model is
-typical-only and has the same figures at every corner, so every macro figure here is
-an estimate.
+macro inputs with delay cells, each macro's two clock gates are clocked from the
+tree two stages above the clock gate of the bank's write registers, and a buffer
+beside each macro clock pin drives its 25 fF. The macro clock then leads the write
+registers by about 90 to 150 ps at SS and 55 to 90 ps at FF (clock-tree stage at
+placement), which covers 50 ps of hold plus 8 ps of uncertainty less the registers'
+minimum clock-to-output. The lead costs the write paths as much setup, against
+about 1,000 ps left on those short paths. The SRAM model is typical-only and has
+the same figures at every corner, so every macro figure here is an estimate.
+
+Stream input registers early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum input delay is 0 from the mean clock arrival, so an ingress register
+clocked after the mean needs hold delay on its input. The 16 clock gates of the
+ingress head and tail registers are therefore clocked one stage of the tree higher
+than the tree builder puts them. That moves the 1,024 registers by about 25 ps at SS
+and 10 ps at FF, to before the mean and inside the port-register window of 5% of the
+period (58.8 ps). It costs setup on the same paths one for one: with an input delay of
+590 ps counted from the mean arrival and the register clocked about 25 ps before it,
+the path from the port to the register keeps 1176 - 590 - 35 - 25, about 525 ps, and
+the live ``in_valid`` to the ingress gate enables about 355 ps (table above). The
+output registers stay where the tree puts them, at about the mean, so the output
+paths keep their 611 ps. Clocking the ingress gates two stages higher would put the
+registers about 60 ps before the mean at SS, outside the window.
 
 Resets carry a ``set_max_delay`` of one core period to the first synchronizer flop,
 with hold not checked, because the input is asynchronous and is synchronized in its

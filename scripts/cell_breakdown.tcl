@@ -45,7 +45,7 @@ set kind_rules {
   {synthesis {other cells resized} changed {.} {.}}
   {flow {scan lockup latch} added {^scan_lockup$} {^DLL}}
   {flow {clock-tree buffers} added {(^|/)(clkbuf|delaybuf)_} {^BUF}}
-  {flow {clock-tree dummy loads} added {(^|/)clkload\d+$} {INV}}
+  {flow {clock-tree dummy loads} added {(^|/)clkload\d+$} {INV|^BUF}}
   {flow {register file clock buffers} added {^macro_clock_buffer_\d+$} {^BUF}}
   {flow {axi_clk delay buffers} added {^axi_clock_delay_\d+$} {^BUF}}
   {flow {hold buffers, shift only} added {(^|/)hold\d+$} {^(BUF|HB)} shift}
