@@ -1117,8 +1117,8 @@ period (58.8 ps). It costs setup on the same paths one for one: with an input de
 590 ps counted from the mean arrival and the register clocked about 25 ps before it,
 the path from the port to the register keeps 1176 - 590 - 35 - 25, about 525 ps, and
 the live ``in_valid`` to the ingress gate enables about 355 ps (table above). The
-output registers stay where the tree puts them, at about the mean, so the output
-paths keep their 611 ps. Clocking the ingress gates two stages higher would put the
+output registers stay where the tree puts them, about 10 to 15 ps before the
+mean, so the output paths keep at least their 611 ps. Clocking the ingress gates two stages higher would put the
 registers about 60 ps before the mean at SS, outside the window.
 
 Resets carry a ``set_max_delay`` of one core period to the first synchronizer flop,

@@ -182,12 +182,14 @@ in 14,712 s, with the figures of runs/05 and not those of this run: setup +75.3 
 scripts therefore reproduce runs/05, and it is this release run that parted from
 it, from the clock-tree stage on, for a reason that is still not known. A third
 run of the release 1.0 clock-tree script on the release 1.0 placement, at 8
-threads on a host of the same kind, wrote a database that equals neither of the
-two (same size as runs/05's, different content). The clock-tree stage's result
-therefore depends on more than its inputs and its pinned thread count: the
-host (core count or processor) or the run itself. ``clock_tree_synthesis`` has
-no seed or setting that the project could pin to make it repeat, so none was
-found. Every later stage takes the tree as input and follows it. A clean
+threads on another 15-core host (Intel Xeon, 2.0 GHz, 48 GB), wrote a database
+that equals neither of the two (same size as runs/05's, different content). On
+one host the stage does repeat: in release 1.1 the tree stage at 4 and at 8
+threads on one placement wrote databases equal byte for byte (runs/10, AMD EPYC,
+15 cores, 47 GiB). The clock-tree stage's result therefore depends on more than
+its inputs and its pinned thread count, most likely on the host's processor.
+``clock_tree_synthesis`` has no seed or setting that the project could pin to make
+it repeat across hosts, and none was found. Every later stage takes the tree as input and follows it. A clean
 rebuild therefore gives figures a few ps from the recorded ones, within the
 tolerance of the sign-off record. From release 1.1 on, every run record
 names its host.

@@ -216,9 +216,11 @@ mean, with a minimum input delay of 0 and 8 ps of uncertainty.
 Not run
 -------
 
-Each trial ran once, at 4 threads; the release run builds the tree at 8 threads,
-and the clock-tree stage does not repeat exactly from run to run (runs/08,
-correction), so the release figures differ by a few ps and some buffers. A
+Each trial ran once, at 4 threads. The release run then built the tree at 8
+threads with the committed script (trial F with D's ingress change) on the same
+placement, and its ``7_cts.odb`` equals trial D's byte for byte (md5
+5ae563c6ab881eb6212ee0e2f64a7efa), so on this host the stage repeats across runs
+and thread counts. Across hosts it does not (runs/08, correction). A
 per-register tap (moving each ingress register group to the tap that puts it
 nearest a target lead at both corners) and later output registers were not
 tried.
