@@ -264,7 +264,12 @@ pass.
        the lead of each macro clock over its write registers at both corners.
      - the macro lead lines of the clock-tree stage report, sign-off ``slack``
        (hold at every corner)
-     - See the release 1.1 run record in ``runs/``.
+     - The case was real: with the gate driving the pin itself the macro clock
+       came 12 to 34 ps after its write registers at SS
+       (``runs/10_clock_tree.rst``, trials A to C). With a buffer at each pin and
+       the gates two stages up, the lead is +95 to +147 ps at SS and +57 to +90 ps
+       at FF at the clock-tree stage, and sign-off hold is met at every corner in
+       both modes (``runs/12_release_1_1.rst``).
    * - R11-2
      - ``wclk`` and ``rclk`` now come from two gates that can skew against each
        other. A write and a read of one address at one edge would then read old
@@ -292,7 +297,9 @@ pass.
        figures): the register-file saving is macro power, by the typical model, and
        the idle ratio stays a standard-cell figure.
      - sign-off ``power`` figure lines, ``scripts/idle_ratio.sh``
-     - See the release 1.1 run record in ``runs/``.
+     - The register files draw 29.19 mW by their model at full load and 1.03 mW at
+       idle; the standard cells 1.23 mW at idle, an idle ratio of 4.83%
+       (``runs/12_release_1_1.rst``).
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

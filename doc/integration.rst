@@ -23,7 +23,8 @@ The chip's clock tree must balance the insertion delays below. Each figure is th
 mean of the early and late arrival at the clock pins, counted from the clock's edge
 at the block's pin with a ``BUFx2_ASAP7_75t_L`` driver, with the extracted
 parasitics of the final database and one corner loaded at a time. The register
-files are clocked from a tap of the ``clk`` tree ahead of their write registers.
+files are clocked through their own clock gates from a tap of the ``clk`` tree ahead
+of their write registers.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -36,32 +37,33 @@ files are clocked from a tap of the ``clk`` tree ahead of their write registers.
      - FF min
      - FF max
    * - ``clk``, 11,483 registers
-     - 346.9
-     - 289.9
-     - 385.4
-     - 203.9
-     - 171.2
-     - 223.2
+     - 352.2
+     - 293.6
+     - 404.2
+     - 208.2
+     - 172.3
+     - 251.0
    * - ``axi_clk``, 123 registers
-     - 394.6
-     - 389.3
-     - 397.0
-     - 230.1
-     - 226.5
-     - 231.9
+     - 396.7
+     - 391.0
+     - 399.0
+     - 231.1
+     - 227.3
+     - 232.8
    * - Register files, ``wclk`` and ``rclk`` (8 each, estimate)
-     - 286.1
-     - 273.2
-     - 306.2
-     - 168.3
-     - 157.0
-     - 175.9
+     - 260.1
+     - 216.0
+     - 310.5
+     - 157.2
+     - 126.6
+     - 195.4
 
-The ``axi_clk`` tree ends about 48 ps later than the ``clk`` tree at SS and 26 ps
+The ``axi_clk`` tree ends about 45 ps later than the ``clk`` tree at SS and 23 ps
 later at FF. The crossings meet hold with that difference. Beyond the 8 ps of hold
 uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin at most
-7.3 ps after ``clk`` and at most 40.1 ps before it at FF (36.6 and 78.9 ps at SS),
-which are the hold slacks of the crossings in each direction.
+7.2 ps after ``clk`` and at most 32.1 ps before it at FF (33.4 and 72.5 ps at SS),
+which are the hold slacks of the crossings in each direction (release 1.1, read
+back from the views by ``scripts/read_views.sh``).
 
 In scan shift both clocks run at 100 MHz from the same source.
 
@@ -137,6 +139,14 @@ of the block's clock at its port registers. Every signal input expects a driver 
 weaker than ``BUFx2_ASAP7_75t_L``, and every output is timed into 10 fF. Minimum
 delays are 0.
 
+Every port register is clocked within 5% of the period (58.8 ps) of the mean
+``clk`` arrival: in release 1.1 within 42.2 ps at SS, 32.3 ps at TT and 27.1 ps at FF,
+the farthest being an egress output register before the mean. The stream input
+registers are clocked one tree stage early, about 25 ps before the mean at SS and
+10 ps at FF, to meet input hold with the minimum input delay of 0; that stage is
+taken from the input paths' setup (Nashira-RTU specification, section Stream input
+registers early).
+
 .. list-table:: Port budgets in mode ``func``
    :header-rows: 1
 
@@ -177,9 +187,9 @@ The Liberty models are written one corner a session from the ``func`` constraint
 without the input driver and the output load, which the chip supplies. They carry
 no on-chip variation for paths inside the block, are measured with an ideal edge at
 the clock pin, and keep only the longest path to each output. Against the block's
-own timing they are optimistic by up to 42 ps in input setup and 34 ps in input
-hold at SS (23 and 16 ps at FF), and by up to 16 ps in the longest and 15 ps in the
-shortest clock to output (Nashira-RTU run records, hand-off views). Paths that
+own timing they are optimistic by up to 48 ps in input setup and 34 ps in input
+hold at SS (25 and 16 ps at FF), and by up to 17 ps in the longest and 19 ps in the
+shortest clock to output (release 1.1) (Nashira-RTU run records, hand-off views). Paths that
 cross the block's ports must be closed in flat timing with the netlist, both SPEF
 files and the hand-off SDC, or with these margins added to the models.
 
@@ -213,8 +223,8 @@ chip's bump map must match or improve on.
    * - Supply and corner
      - 0.7 V at TT, at the power of the sustained workload
    * - Register-file power
-     - The typical model's power plus 1.5 mW per macro, 6.22 mW per macro in
-       release 1.0
+     - The typical model's power plus 1.5 mW per macro, 5.15 mW per macro in
+       release 1.1 (6.22 mW in release 1.0)
 
 The specification's 3% per rail (21 mV) is the block's share, from the bump to the
 cell rails, including the M8 and M9 straps over its area. The drop in the bumps, the
@@ -226,8 +236,9 @@ The block's power at the sustained workload, as signed off, is the sum of the
 standard cells, the register files by their typical model, and the specification's
 1.5 mW for each register file. Sign-off adds the 1.5 mW to the model's figure
 instead of replacing it. The static IR drop is computed at that same power, so each
-register file draws about 6.2 mW in the analysis, more than the specification's
-1.5 mW, and the drop is on the conservative side. The idle ratio covers the standard
+register file draws about 5.2 mW in the analysis, more than the specification's
+1.5 mW, and the drop is on the conservative side. The static drop at that power is
+1.20% (8.4 mV) on VDD and 2.09% (14.6 mV) on VSS (estimate). The idle ratio covers the standard
 cells only. Every figure that includes the register files rests on their
 typical-only model and is an estimate (section Register-file model). How the parts
 are read from the sign-off figures is given in the Nashira-RTU specification,
@@ -239,26 +250,37 @@ section Power figures.
 
    * - Part
      - Release 1.0
+     - Release 1.1
    * - Standard cells at full load
      - 26.66 mW
+     - 25.46 mW
    * - Register files by their typical model at full load, eight macros
      - 37.78 mW
+     - 29.19 mW
    * - Added share, 8 x 1.5 mW
+     - 12.00 mW
      - 12.00 mW
    * - Block power at full load, as signed off
      - 76.44 mW
+     - 66.65 mW
    * - Each register file in the IR-drop analysis
      - 6.22 mW
+     - 5.15 mW
    * - Standard cells at idle
      - 1.44 mW
+     - 1.23 mW
    * - Register files by their typical model at idle, eight macros
      - 37.63 mW
+     - 1.03 mW
 
 The full-load figures are those of sign-off. The idle figures come from the
 project's idle-power script on the same database, with the clock running and no
-traffic (Nashira-RTU run records, release run). The register files draw nearly as
-much at idle as at full load, because their model puts almost all of its power on
-the two clock pins, which toggle in every cycle.
+traffic (Nashira-RTU run records, release 1.1 run). In release 1.0 the register
+files drew nearly as much at idle as at full load, because their model puts almost
+all of its power on the two clock pins, which toggled in every cycle. From release
+1.1 each bank's ``wclk`` and ``rclk`` come from clock gates enabled only in cycles
+with a write or a read of that bank, so at idle the register files draw their
+leakage alone.
 
 Scan
 ----
@@ -275,15 +297,16 @@ inverted. The reset synchronizer flops are in no chain.
 The chains see no register file: each macro is a black box to scan. A stuck-at
 fault on the enable or the output of the 16 clock gates in front of the macros'
 ``wclk`` and ``rclk`` pins therefore reaches no scan flop at capture, and scan
-does not test these 16 gates. A memory test at the chip, which writes and reads
-every bank, covers them.
+does not test these 16 gates. A memory test at the chip that writes and reads
+every bank would see such a fault; the block provides none.
 
 Register-file model
 -------------------
 
 The ``fakeregfile_128x64`` macro comes with a typical-only timing model (0.7 V, 25 C)
 whose tables are flat. The same figures are used at every corner. Its power tables
-give about 4.7 mW per macro at the workload, to which sign-off adds the
+give about 3.6 mW per macro at the workload in release 1.1 (4.7 mW in release 1.0,
+with ungated clocks), to which sign-off adds the
 specification's 1.5 mW (section Power). Every timing and power figure that involves
 the macros, including the macro arcs inside the block's SS and FF Liberty models, the
 power and the IR drop, is therefore an estimate and must be treated as such at the
@@ -340,9 +363,9 @@ The block passes the project's sign-off, whose checks state what they leave out:
 Release figures
 ---------------
 
-The figures below, and those above, come from the release run of release 1.0:
-the block rebuilt in a fresh clone from an empty build folder and signed off
-with SIGNOFF PASS (Nashira-RTU run records, release run).
+The figures below, and those above, come from the release 1.1 run: the block
+rebuilt in a fresh clone from an empty build folder and signed off with SIGNOFF
+PASS (Nashira-RTU run records, release 1.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -350,14 +373,14 @@ with SIGNOFF PASS (Nashira-RTU run records, release run).
    * - Item
      - Figure
    * - Idle standard-cell power over full load, TT
-     - 5.42%
+     - 4.83%
    * - Worst setup slack of the accumulator loop, SS
-     - +304.6 ps
+     - +300.3 ps
    * - Worst setup slack of the stall path, SS
-     - +472.3 ps
+     - +399.0 ps
    * - SLVT share of the cells
-     - 0.70%
+     - 0.00% (3 cells)
    * - Static IR drop, VDD and VSS (estimate)
-     - 1.43% and 2.40%
+     - 1.20% and 2.09%
    * - Placed standard cells, against about 80,000 planned
-     - 81,404
+     - 74,758

@@ -951,8 +951,8 @@ passes through the centre of each of its pads.
 Static IR drop is computed at the workload's power at TT (0.7 V), where the 3% limit
 per rail is 21 mV. The limit holds with each register file taken as 1.5 mW. Sign-off
 adds these 1.5 mW to the power that the register files' typical model already gives
-each macro, rather than replacing it, so the drop is computed at about 6.2 mW per
-register file (section Power figures). The analysis draws more current in the bank
+each macro, rather than replacing it, so the drop is computed at about 5.2 mW per
+register file in release 1.1 and 6.2 mW in release 1.0 (section Power figures). The analysis draws more current in the bank
 band than the limit assumes, and the computed drop is on the conservative side. The
 rails are fed at the chip's bumps, assumed 50 um apart for each rail with 16 um pads,
 as points on the M9 straps under each pad. Modelling them as whole straps would hide
@@ -1026,28 +1026,45 @@ and ``leakage_power_mw`` covers the standard cells and the register files by the
 model, so ``power_mw`` less that sum is the added share. ``macro_power_mw`` holds the
 register files by their model plus the added share.
 
-.. list-table:: Sign-off power at full load, TT (estimate)
+.. list-table:: Sign-off power at TT (estimate)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Part
-     - Release 1.0
+     - Release 1.0, full load
+     - Release 1.1, full load
+     - Release 1.1, idle
    * - Standard cells
      - 26.66 mW
+     - 25.46 mW
+     - 1.26 mW
    * - Register files by their typical model, eight macros
      - 37.78 mW
+     - 29.19 mW
+     - 1.03 mW
    * - Added share, 8 x 1.5 mW
+     - 12.00 mW
+     - 12.00 mW
      - 12.00 mW
    * - Sign-off power
      - 76.44 mW
+     - 66.65 mW
+     - 14.30 mW
    * - Each register file in the IR-drop analysis
      - 6.22 mW
+     - 5.15 mW
+     - 
+
+The idle column is the sign-off ``power`` check run alone over the workload's idle
+window (Nashira-RTU run records, release 1.1 run).
 
 Every figure that includes the register files is an estimate, because their model
-is typical-only and its tables are flat. By that model each register file draws
-about 4.7 mW, nearly all of it at its two clock pins, which toggle in every cycle
-with or without traffic. Static drop is linear in the currents, so the drop computed
-with 6.2 mW per register file is at least the drop with the 1.5 mW of the limit.
+is typical-only and its tables are flat. By that model each register file drew
+about 4.7 mW in release 1.0, nearly all of it at its two clock pins, which toggled
+in every cycle with or without traffic. With the clocks gated from release 1.1 each
+draws about 3.6 mW at full load and its leakage (0.13 mW) at idle. Static drop is linear in the currents, so the drop computed
+with 5.2 mW per register file (6.2 mW in release 1.0) is at least the drop with the
+1.5 mW of the limit.
 
 Timing budgets
 --------------

@@ -158,3 +158,43 @@ parasitics.
      - 0
      - 13,578
      - 08_release_run
+   * - global placement without the routability mode
+     - a5c67ee
+     - placement and its global route
+     - +100.3
+     - 0
+     - -13.7 (fast, ideal clocks)
+     - 0
+     - not run
+     - 
+     - 09_global_placement
+   * - clock-tree trials of release 1.1 (six, 4 threads)
+     - 78548e5 (trial F with D's ingress change)
+     - clock tree
+     - +18.8
+     - 0
+     - +9.1 (slow)
+     - 
+     - not run
+     - 13,077
+     - 10_clock_tree
+   * - ECO with the tile-edge rule, trial
+     - not committed
+     - ECO on the release 1.1 routed database
+     - +37.1
+     - 0
+     - +8.0 (fast, extracted)
+     - 
+     - 0
+     - 
+     - 11_eco_pin_access
+   * - release 1.1 run, clean rebuild
+     - 0f01020 (to place), 78548e5 (from the tree on), fc521e5 (release check)
+     - sign-off, own scripts and release check
+     - +36.8 (sign-off)
+     - 0
+     - +7.2 (fast, sign-off)
+     - 0
+     - 0
+     - 13,081
+     - 12_release_1_1

@@ -20,71 +20,115 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.0, signed off.** In a fresh clone with an empty build folder,
-the Makefile rebuilt the block from synthesis to GDS, and
-`make signoff SIGNOFF_ARGS=--record` then built the hand-off views and ran
-`signoff run signoff/nashira_rtu.toml`: SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and
-record not applicable). Every own script that it runs after the command
-passed. On the same database, with those figures recorded in
-`runs/signoff.csv`, `signoff run signoff/nashira_rtu.toml --release` passed
-every release bar (29 checks passed). This is the release run (runs/08). Its
-flow stages ran at commit 6a14187 and its views, picture, sign-off and own
-scripts at commit bb79605, whose changes touch no input of the stages from
-synthesis to the final database. The figures below come from that run.
-Release 1.0 is tagged `v1.0`. `signoff/pending` is empty.
+**Release 1.1, signed off.** In a fresh clone with `build/` on a new empty
+folder, the Makefile rebuilt the block from synthesis to GDS on a host of 15
+cores and 47 GiB (AMD EPYC), and `make signoff SIGNOFF_ARGS=--record` then
+built the hand-off views and ran `signoff run signoff/nashira_rtu.toml`:
+SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults
+and record not applicable in that clone). Every own script that it runs after
+the command passed, with every fault case caught. On the same database,
+`signoff run signoff/nashira_rtu.toml --release`, run at commit fc521e5 in a
+checkout with the lock beside it, passed every release bar: SIGNOFF PASS, 29
+checks passed, lock and record among them. This is the release 1.1 run (runs/12). Its stages up to
+detailed placement ran at commit 0f01020 and the stages from the clock tree on,
+the sign-off and the own scripts at commit 78548e5; the later commits up to the
+release touch no stage input. The figures below come from that run. The whole
+rebuild took about 8,130 s from an empty folder (7,031 s of it in
+`make signoff`); release 1.0's clean rebuild took 14,712 s on another host
+(runs/08, correction). A clean rebuild on another host can give figures a few
+ps from the recorded ones, because the clock-tree stage does not repeat across
+hosts (runs/08, runs/10); the release 1.0 rebuild on another host landed within
+the tolerance of the sign-off record (runs/08, correction).
+
+| release | commit | what it holds |
+|---|---|---|
+| 1.0 | ae6e84c | the first signed-off block |
+| 1.1 | tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
+
+A fresh clone shows no tags, so the commit is the reference; release 1.0 stays
+buildable from ae6e84c.
+
+Release 1.1 against release 1.0 (runs/12):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| placed standard cells | 81,404 | 74,758 |
+| hold buffers | 8,399 | 2,841 |
+| clock-tree buffers / dummy loads | 1,700 / 1,089 | 1,699 / 0 |
+| power at full load, TT (estimate) | 76.44 mW | 66.65 mW |
+| power at idle, TT, by sign-off over the idle window (estimate) | not run | 14.30 mW, 12.00 of it the 1.5 mW per register file that sign-off adds |
+| register files at idle, by their model (estimate) | 37.63 mW | 1.03 mW |
+| standard cells at idle, TT | 1.44 mW | 1.23 mW |
+| setup slack at SS | +77.6 ps | +36.8 ps |
+| CI from a fresh clone | 1,628 s | 1,097 s |
 
 Closed:
 
-- The specification, the interface, the review of the plan and the reference
-  model, with the model's own tests.
-- The RTL at full size (eight accumulator lanes), frozen at commit 19d3ba5,
-  and its testbench: 12 runs pass on the RTL and in gate simulation of the
-  synthesized and final netlists, with 100% line and 99.3% branch coverage
-  and 29 of 30 and 18 of 20 mutants caught.
-- The layout: scan (eight chains and a lockup latch), clock trees, routing,
-  the scripted hold repair on the extracted routed database, the chip grid on
-  M8 and M9, the final database, GDS and hand-off views, each made by a
-  stage that `make signoff` runs in order from a clean checkout.
+- The specification, the interface, the review of the plan (with the review of
+  the register-file clock gates) and the reference model, with the model's own
+  tests.
+- The RTL at full size (eight accumulator lanes), frozen at commit 19d3ba5
+  and changed once after freeze, for release 1.1: each bank's `wclk` and
+  `rclk` now come from their own clock gates, because the register files drew
+  about 37.6 mW by their model at idle, as at full load, against the
+  requirement of clock gating throughout. Its testbench is the released one,
+  unchanged: 12 runs pass on the RTL and in gate simulation of the synthesized
+  and final netlists, with 100% line and 99.3% branch coverage and 30 of 30
+  and 18 of 20 mutants caught.
+- The layout: scan (eight chains stitched clock gate by clock gate, and a
+  lockup latch), clock trees, routing, the scripted hold repair on the
+  extracted routed database, the chip grid on M8 and M9, the final database,
+  GDS and hand-off views, each made by a stage that `make signoff` runs in
+  order from a clean checkout.
 - Every check of the `signoff` command in both modes at every corner, and
   the goals: 16-cycle transposed and reduced tiles, 32 cycles for 16 rows of
   an accumulation, and the die area frozen at RTL freeze.
-- The planned size, corrected to about 70,000 synthesized and 80,000 placed
-  cells at eight lanes (specification, section Size), with the cells by unit
-  and the cells that the flow adds counted by `scripts/cell_breakdown.tcl`
-  (runs/06).
+- The aims of release 1.1 for placed cells (74,758, at most 75,000), the
+  register files' idle power (1.03 mW by the model, at most 2 mW, estimate),
+  idle standard-cell power (1.23 mW, no higher than 1.44 mW) and CI time
+  (1,097 s, at most 1,200 s).
 - The project's own floorplan, scan, SLVT, path, reset, scan shift and
   idle-power scripts, each seen to fail on a damaged input (`make signoff`
   runs the fault cases too).
-- The hand-off views, read back as an integrator would (runs/07), and the
-  integration notes.
+- The hand-off views, read back as an integrator would (runs/07, runs/12), and
+  the integration notes.
 
 Open, and the known limits of this release:
 
+- The release 1.1 aim of at most 2,000 hold buffers is missed: 2,841 remain,
+  1,878 of them on the stream inputs, whose minimum input delay is 0 from the
+  mean clock arrival. The ingress registers are clocked one tree stage early,
+  which gains 10 ps at FF; a second stage would take them out of the 58.8 ps
+  port-register window at SS (runs/10, runs/12). Listed in `signoff/pending`
+  as `aim:hold_buffers`.
 - What the sign-off checks themselves leave out, in their own notes: the DRC
-  deck runs on 51 of the die's 252 windows and does not judge 19 rules that
-  stock blocks break too; ASAP7 has no LVS deck, so LVS traces metal and vias
-  to the cells' pins; equivalence and the RTL comparison hold with `scan_en`
-  at 0 only; glitch power is left out.
+  deck runs on a sample of the die's windows and does not judge the rules
+  that stock blocks break too; ASAP7 has no LVS deck, so LVS traces metal and
+  vias to the cells' pins; equivalence and the RTL comparison hold with
+  `scan_en` at 0 only; glitch power is left out.
 - Timing, power and IR drop through the register files rest on their
   typical-only model and are estimates.
-- The Liberty models are optimistic at the ports by up to 42 ps (input
-  setup, SS), because they carry no on-chip variation inside the block and
+- The Liberty models are optimistic at the ports by up to 48 ps (AXI input
+  setup, SS; `scripts/read_views.sh`, runs/12), because they carry no on-chip variation inside the block and
   an ideal clock edge. Paths across the ports must be closed in flat timing
   at the chip (integration notes, section Hand-off constraints and timing
   models).
-- Three mutants survive, and no test at the ports can see them (runs/08): a
-  bank's write clock inverted (the write registers hold for the whole cycle,
-  so the same writes happen half a cycle earlier), a drain clock gate whose
-  enable is held on (it loads only while the result is masked), and the
-  sequencer's last-group flag inverted in every cycle (it flips an even
-  number of times in a group, so it is true again whenever it is read).
-- The block has 81,404 placed cells against the first estimate of about
-  50,000, within the corrected planned size. 8,399 of them are hold buffers,
-  most on scan chain links that cross between clock-gate subtrees and on the
-  stream inputs (runs/06). Stitching the chains by clock gate would remove
-  most of the first kind; this release does not do it.
-- CI takes about 27 minutes (1,628 s in a fresh clone) against an aim of 20.
-  Global placement, mostly on one thread, is half of it (runs/08).
+- Two mutants survive, and no test at the ports can see them (runs/08,
+  runs/12): a drain clock gate whose enable is held on (it loads only while
+  the result is masked), and the sequencer's last-group flag inverted in
+  every cycle (it flips an even number of times in a group, so it is true
+  again whenever it is read).
+- Scan cannot test the 16 clock gates in front of the register files, which
+  are black boxes to the chains (design review R11-3).
+- The ECO stage stopped on one pin without access point (DRT-1231) in every
+  release 1.0 run and converged on its retry. The release 1.1 layout does not
+  meet it, and its ECO routed on the first attempt. A rule at the cause that
+  the router's tile edges suggest routed the release 1.1 ECO with 198 rerouted
+  nets instead of 1,148, but was not shown on the release 1.0 case and is not
+  in this release (runs/11).
+- The clock-tree stage repeats byte for byte on one host at any thread count,
+  but not across hosts (runs/08, runs/10), so every later stage follows the
+  host too.
 
 ## RTL freeze
 
@@ -93,38 +137,41 @@ synthesizes to 70,149 cells and 11,312 um2, of which 2,202 um2 are the eight
 register files. At 53% starting utilization with scan flops the core is
 131.6 x 175.0 um (height over width 1.33, long sides west and east) inside a
 die of 135.9 x 179.3 um. Later RTL changes need a reason from a report, a
-review finding or a failing test.
+review finding or a failing test. The one change since, at commit 8992808 for
+release 1.1, gates each register file's `wclk` and `rclk` by its own enables,
+for the idle power figure above; it adds 16 clock gates and synthesizes to
+70,165 cells and 11,316 um2 in the synthesis report.
 
 ## Targets and measured results
 
-Figures are from the release run (runs/08) on the final database built in a
-fresh clone, except where a row names another run. Figures that rest on the
+Figures are from the release 1.1 run (runs/12) on the final database built in
+a fresh clone, except where a row names another run. Figures that rest on the
 register files' typical-only model are marked as estimates.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 850 MHz at SS, setup slack at least 0 | +77.6 ps at SS, +215.0 ps at TT, +283.4 ps at FF, extracted | sign-off `slack`, runs/08 |
-| hold met at every corner | +22.9 ps at SS, +13.3 ps at TT, +7.3 ps at FF, in both modes | sign-off `slack`, runs/08 |
-| scan shift at 100 MHz | setup +4.66 ns at SS, hold as above | sign-off `slack`, mode shift, runs/08 |
-| uncertainty 35 ps setup, 8 ps hold; 5% derates | in both SDCs; no easier than the specification | sign-off `sdc`, runs/08 |
-| stream ports: inputs 590 ps, outputs 530 ps, from the mean clock arrival | port registers within 43.1 ps of the mean `clk` arrival at SS (limit 58.8 ps) | sign-off `clocks`, `sdc`, runs/08 |
-| AXI4-Lite ports 940 ps | port registers within 5.8 ps of the mean `axi_clk` arrival at SS | sign-off `clocks`, `sdc`, runs/08 |
-| clock slew at most 60 ps at TT | 40.1 ps | sign-off `clocks`, runs/08 |
-| one row in and out per cycle: 16-cycle tiles | 16 cycles per transposed tile (stride 3), 16 per reduced tile | sign-off `goals`, test=workload, runs/08 |
-| eight lanes: 16 rows of an accumulation in 32 cycles | 32 cycles | sign-off `goals`, test=workload, runs/08 |
-| results bit-exact with the reference model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, runs/08 |
-| SLVT at most 25% of cells | 0.70% (568 of 80,659) | `scripts/check_slvt.tcl`, runs/08 |
-| idle power at most 15% of full load at TT | 5.42% (standard cells, extracted parasitics) | `scripts/idle_ratio.sh`, runs/08 |
-| static IR drop at most 3% per rail | VDD 1.43% (10.0 mV), VSS 2.40% (16.8 mV), estimate | sign-off `ir`, runs/08 |
-| power at the workload | 76.4 mW at TT, estimate | sign-off `power`, runs/08 |
-| starting utilization 53% | 53.6%; 59.0% in the final database | `scripts/check_floorplan.tcl`, runs/08 |
-| rectangle, aspect 1 to 1.5, long sides west and east | core 131.6 x 175.0 um, 1.33; die 24,367 um2 (goal at most 24,400) | `scripts/check_floorplan.tcl`, sign-off `goals`, runs/08 |
-| scan: eight chains, full scan, clock gating | 8 chains of 1,450 or 1,451 flops, one lockup latch, 223 clock gates; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, runs/08 |
-| signals on M1 to M7, M8 and M9 for the grid | signals M2 to M7, supply pins on M9; no net above M7 | sign-off `routing`, runs/08 |
-| DRC and LVS clean | DRC passes on the windows that the deck samples; LVS by tracing metal, no deck | sign-off `drc`, `lvs`, runs/08 |
-| about 80,000 placed cells (corrected planned size) | 81,404 in the final database, 69,299 after placement; 70,149 synthesized | `scripts/cell_breakdown.tcl`, runs/08 |
-| accumulator loop slack, reported | +304.6 ps at SS, extracted | `scripts/report_paths.tcl`, runs/08 |
-| stall path slack, reported | +472.3 ps at SS, extracted | `scripts/report_paths.tcl`, runs/08 |
+| 850 MHz at SS, setup slack at least 0 | +36.8 ps at SS, +185.7 ps at TT, +261.4 ps at FF, extracted | sign-off `slack`, runs/12 |
+| hold met at every corner | +18.0 ps at SS, +13.6 ps at TT, +7.2 ps at FF, in both modes | sign-off `slack`, runs/12 |
+| scan shift at 100 MHz | setup +4.69 ns at SS, hold as above | sign-off `slack`, mode shift, runs/12 |
+| uncertainty 35 ps setup, 8 ps hold; 5% derates | in both SDCs; no easier than the specification | sign-off `sdc`, runs/12 |
+| stream ports: inputs 590 ps, outputs 530 ps, from the mean clock arrival | port registers within 42.2 ps of the mean `clk` arrival at SS, 32.3 at TT, 27.1 at FF (limit 58.8 ps) | sign-off `clocks`, `sdc`, runs/12 |
+| AXI4-Lite ports 940 ps | port registers within 6.0 ps of the mean `axi_clk` arrival at SS | sign-off `clocks`, `sdc`, runs/12 |
+| clock slew at most 60 ps at TT | 42.9 ps | sign-off `clocks`, runs/12 |
+| one row in and out per cycle: 16-cycle tiles | 16 cycles per transposed tile (stride 3), 16 per reduced tile | sign-off `goals`, test=workload, runs/12 |
+| eight lanes: 16 rows of an accumulation in 32 cycles | 32 cycles | sign-off `goals`, test=workload, runs/12 |
+| results bit-exact with the reference model | 12 of 12 bench runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, runs/12 |
+| SLVT at most 25% of cells | 0.00% (3 of 74,013) | `scripts/check_slvt.tcl`, runs/12 |
+| idle power at most 15% of full load at TT | 4.83% (standard cells, extracted parasitics: 1.23 of 25.38 mW) | `scripts/idle_ratio.sh`, runs/12 |
+| static IR drop at most 3% per rail | VDD 1.20% (8.4 mV), VSS 2.09% (14.6 mV), estimate, taken with each register file at its model's power plus 1.5 mW (5.15 mW), above the specification's 1.5 mW, so on the conservative side | sign-off `ir`, runs/12 |
+| power at the workload | 66.65 mW at TT, estimate: 25.46 mW standard cells, 29.19 mW register files by their model, 12.00 mW added by sign-off (8 x 1.5 mW); at idle 14.30 mW: 1.26, 1.03 and 12.00 mW | sign-off `power`, over the load and the idle window, runs/12 |
+| starting utilization 53% | 53.6%; 56.8% in the final database | `scripts/check_floorplan.tcl`, runs/12 |
+| rectangle, aspect 1 to 1.5, long sides west and east | core 131.6 x 175.0 um, 1.33; die 24,367 um2 (goal at most 24,400) | `scripts/check_floorplan.tcl`, sign-off `goals`, runs/12 |
+| scan: eight chains, full scan, clock gating | 8 chains of 1,450 or 1,451 flops, one lockup latch, 239 clock gates; shift simulation passes on the final netlist | `scripts/scan_shift.sh`, runs/12 |
+| signals on M1 to M7, M8 and M9 for the grid | signals M2 to M7, supply pins on M9; no net above M7 | sign-off `routing`, runs/12 |
+| DRC and LVS clean | DRC passes on the windows that the deck samples; LVS by tracing metal, no deck | sign-off `drc`, `lvs`, runs/12 |
+| about 80,000 placed cells (corrected planned size) | 74,758 in the final database; 70,165 synthesized | `scripts/cell_breakdown.tcl`, runs/12 |
+| accumulator loop slack, reported | +300.3 ps at SS, extracted | `scripts/report_paths.tcl`, runs/12 |
+| stall path slack, reported | +399.0 ps at SS, extracted | `scripts/report_paths.tcl`, runs/12 |
 
 ## Tools
 
@@ -148,5 +195,16 @@ committed.
 
 `THREADS` sets the thread count of the stages through placement and
 `PNR_THREADS` that of the later stages (both 8 by default, as in the release
-run). The clock tree at 4 and 8 threads, and global routing at 8 and 10, gave
-the same databases (runs/08).
+run). On one host the clock tree at 4 and 8 threads gave the same database
+byte for byte (runs/10), and global routing at 8 and 10 threads gave the same
+route (runs/08); on another host the clock tree differs (runs/08, correction).
+
+`make ci` (what `.ci/run` calls) took 1,097 s in a fresh clone with an empty
+HOME at commit a75c475, whose CI inputs are those of release 1.1 (runs/12):
+synthesis 182 s, global placement 711 s, detailed placement 81 s, with the
+bench, coverage and mutants (385 s) beside the flow. Global placement, mostly
+on one thread in its first timing-driven pass, sets the time (runs/09).
+`make signoff` from an empty folder takes about 8,130 s on 15 cores (runs/12).
+
+`signoff/pending` holds one row, `aim:hold_buffers`, the project's own key for
+the missed hold-buffer aim of release 1.1; no check of the command is pending.
