@@ -43,7 +43,7 @@ the tolerance of the sign-off record (runs/08, correction).
 | release | commit | what it holds |
 |---|---|---|
 | 1.0 | ae6e84c | the first signed-off block |
-| 1.1 | tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
+| 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 
 A fresh clone shows no tags, so the commit is the reference; release 1.0 stays
 buildable from ae6e84c.
