@@ -172,7 +172,7 @@ files rest on their typical-only model and are estimates.
      - 1.20% / 2.09%
    * - CI from a fresh clone, empty HOME (aim at most 1,200 s)
      - 1,628 s
-     - 1,097 s
+     - 1,097 s at a75c475 beside the clock-tree trials; 1,086 s at 01b1e0e alone
 
 The idle sign-off figures come from the sign-off command's ``power`` check alone
 on the same database, with a copy of the configuration whose ``[power]`` window

@@ -202,7 +202,9 @@ route (runs/08); on another host the clock tree differs (runs/08, correction).
 `make ci` (what `.ci/run` calls) took 1,097 s in a fresh clone with an empty
 HOME at commit a75c475, whose CI inputs are those of release 1.1 (runs/12):
 synthesis 182 s, global placement 711 s, detailed placement 81 s, with the
-bench, coverage and mutants (385 s) beside the flow. Global placement, mostly
+bench, coverage and mutants (385 s) beside the flow. Run again the same way at
+commit 01b1e0e, alone on the host, `.ci/run` took 1,086 s (global placement
+664 s): "ci: 8 passed, 0 failed". Global placement, mostly
 on one thread in its first timing-driven pass, sets the time (runs/09).
 `make signoff` from an empty folder takes about 8,130 s on 15 cores (runs/12).
 
