@@ -275,8 +275,20 @@ seem to need them: with the two buffers on ``g_bank[0]``'s ``rdata_out[7]``, the
 final database has +100.4 ps of hold at FF, and the clock-tree database, timed
 again as the global-route stage times it (placement parasitics, ``scan_en``
 free), +119.1 ps at FF and +76.4 ps at SS, each buffer being worth 12 to 25 ps.
-Why the repair placed them was not found in this release; it is the first
-lead for the next one. The write side needs 97 buffers where a bank's lead is
+The cause was found by a probe after the release run: the clock-tree stage
+script with two timing reports put just before and after its hold repair (not
+committed), on the same placement at 4 threads. Before the repair the stage
+times ``g_bank[0]``'s ``rdata_out[7]`` to its capture register at -10.8 ps of hold
+at SS: the read clock gate, two tree stages above the write registers' gate,
+clocks the macro at 233.9 ps, while the capture registers, behind a delay buffer
+and their own gate, are clocked at 449.4 ps, a lead of 215 ps against the
+model's 196 ps read delay, which is flat at every corner. At FF the same path
+has +70.4 ps. The stage's clock wires are estimated as M5 and put the SS tree
+about 50 ps later than extraction does (mean latency 401.0 against 352.2 ps), so
+at sign-off the lead is smaller and the buffers are no longer needed. Clocking
+each read gate one stage lower than its write gate, which the specification
+allows since no address is written and read at one edge, would remove most of
+them; it was not tried in this release. The write side needs 97 buffers where a bank's lead is
 short. About 270 run from flop to flop and about 100 into logic; 179 lie on
 scan links alone, at the 222 links where a chain crosses between clock-gate
 subtrees (global placement log).
