@@ -148,7 +148,19 @@ module rtu_accumulator #(
       held_upper <= in_row[256 + 32*lane +: 32];
     end
 
-    assign convert_value = upper_pending ? held_upper : in_row[32*lane +: 32];
+    // One copy of upper_pending for each lane, so that no single flop drives
+    // the selects of all 256 columns.
+    logic select_upper;
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (reset)
+        select_upper <= 1'b0;
+      else
+        select_upper <= in_valid;
+    end
+
+    assign convert_value = select_upper ? held_upper : in_row[32*lane +: 32];
 
     rtu_accum_lane u_lane (
       .clk               (clk),
