@@ -68,7 +68,7 @@ gpl: scan
 	$(call stage,gpl,$(STAMPS)/scan flow/gpl.tcl flow/scan_stitch.tcl $(COMMON),$(BUILD)/5_gpl.odb,$(OPENROAD) flow/gpl.tcl)
 
 place: gpl
-	$(call stage,place,$(STAMPS)/gpl flow/place.tcl $(COMMON),$(BUILD)/6_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,$(STAMPS)/gpl flow/place.tcl flow/spares.tcl $(COMMON),$(BUILD)/6_place.odb,$(OPENROAD) flow/place.tcl)
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.odb
@@ -129,11 +129,12 @@ VIEWS_RUN = VIEW_CORNER=slow $(OPENROAD_PNR) flow/views.tcl && \
 	VIEW_CORNER=fast $(OPENROAD_PNR) flow/views.tcl && \
 	VIEW_MODE=func $(OPENROAD_PNR) flow/views_sdc.tcl && \
 	VIEW_MODE=shift $(OPENROAD_PNR) flow/views_sdc.tcl && \
+	$(OPENROAD_PNR) flow/spare_list.tcl && \
 	cp $(BUILD)/7_final.gds $(VIEWS)/$(DESIGN).gds && \
 	scripts/check_pin_order.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins
 
 views: final
-	$(call stage,views,$(STAMPS)/final flow/views.tcl flow/views_sdc.tcl scripts/check_pin_order.tcl $(COMMON) constraints/nashira_rtu_shift.sdc,$(VIEWS)/$(DESIGN).lef,$(VIEWS_RUN))
+	$(call stage,views,$(STAMPS)/final flow/views.tcl flow/views_sdc.tcl flow/spare_list.tcl scripts/check_pin_order.tcl $(COMMON) constraints/nashira_rtu_shift.sdc,$(VIEWS)/$(DESIGN).lef,$(VIEWS_RUN))
 
 IMAGE_RUN = $(PYTHON_EXE) flow/layout_image.py $(BUILD)/7_final.def $(BUILD)/reports/layout.png \
 	$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -9,6 +9,8 @@ proc load_design {database} {
   # kit liberty noise: output timing groups, and arcs that differ between corners
   suppress_message STA 1212
   suppress_message STA 1111
+  # spare cells are dont_touch and already joined to the supplies
+  suppress_message ODB 383
 
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {

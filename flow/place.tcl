@@ -14,6 +14,7 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+source [file dirname [info script]]/spares.tcl
 connect_supplies
 
 # legal placement

@@ -43,6 +43,7 @@ set kind_rules {
   {synthesis {other cells as synthesized} kept {.} {.}}
   {synthesis {flops swapped to scan flops} changed {.} {^SDF}}
   {synthesis {other cells resized} changed {.} {.}}
+  {flow {spare cells} added {^spare_\d+_\d+_} {.}}
   {flow {scan lockup latch} added {^scan_lockup$} {^DLL}}
   {flow {clock-tree buffers} added {(^|/)(clkbuf|delaybuf)_} {^BUF}}
   {flow {clock-tree dummy loads} added {(^|/)clkload\d+$} {INV|^BUF}}
@@ -363,10 +364,14 @@ proc breakdown {} {
   }
 
   # the usual cell counts and what each leaves out
-  set left_out [dict create fillers 0 taps 0 macros 0 ties 0]
+  set left_out [dict create fillers 0 taps 0 macros 0 spares 0 ties 0]
+  set spare_kinds [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    if {[regexp {^spare_\d+_\d+_(\w+)$} [plain $inst] -> spare_kind]} {
+      dict incr left_out spares
+      dict incr spare_kinds "$spare_kind [$master getName]"
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
       dict incr left_out fillers
     } elseif {[regexp {^TAPCELL} [$master getName]]} {
       dict incr left_out taps
@@ -381,7 +386,16 @@ proc breakdown {} {
   puts [format "%-38s %7d" "  without fillers and decaps" [incr count -[dict get $left_out fillers]]]
   puts [format "%-38s %7d  cells of the stage reports" "  without taps" [incr count -[dict get $left_out taps]]]
   puts [format "%-38s %7d  placed standard cells" "  without register files" [incr count -[dict get $left_out macros]]]
+  puts [format "%-38s %7d  placed cells other than the spares" "  without spare cells" [incr count -[dict get $left_out spares]]]
   puts [format "%-38s %7d  cells of the SLVT share" "  without tie cells" [incr count -[dict get $left_out ties]]]
+
+  # spare cells by kind
+  puts ""
+  puts [format "%-38s %7s" "spare cell kind" cells]
+  foreach key [lsort [dict keys $spare_kinds]] {
+    puts [format "%-38s %7d" $key [dict get $spare_kinds $key]]
+  }
+  puts [format "%-38s %7d" total [dict get $left_out spares]]
 
   # hold buffers by the pins they feed and the driver in front
   set reach_rows {shift {scan chain links only} both {scan links shared with a functional path}}

@@ -430,14 +430,20 @@ proc check {} {
   if {![llength $sync_prefixes]} {
     fail "no rtu_sync instance in the database hierarchy"
   }
+  # spare flops wait unconnected for a metal-only fix
   set flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} {
-      dict set flops $inst 0
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} continue
+    if {[regexp {^spare_\d+_\d+_flop$} [$inst getName]]} {
+      incr spare_flops
+      continue
     }
+    dict set flops $inst 0
   }
+  puts "spare flops left out of the chains: $spare_flops"
   set stitched 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm scan_in\[$chain\]]

@@ -115,6 +115,9 @@ idle=$(sed -n 's/^POWER .* cells \(\S*\) W$/\1/p' "$out/idle.power.log")
 [ -n "$load" ] && [ -n "$idle" ] || fail "no standard-cell power in the power logs"
 grep "^POWER" "$out/load.power.log" | sed "s/^POWER/load window:/"
 grep "^POWER" "$out/idle.power.log" | sed "s/^POWER/idle window:/"
+spares=$(sed -n 's/^SPARES \([0-9]*\) cells leakage \(\S*\) W$/\1 \2/p' "$out/idle.power.log")
+[ -n "$spares" ] || fail "no spare-cell line in $out/idle.power.log"
+echo "spare cells: ${spares% *}, leakage $(awk -v w=${spares#* } 'BEGIN { printf "%.4f", w * 1000 }') mW at TT, within the standard-cell figures"
 ratio=$(awk -v idle=$idle -v load=$load 'BEGIN { if (load > 0) printf "%.2f", 100 * idle / load; else print "none" }')
 [ "$ratio" != "none" ] || fail "no load power"
 echo "standard-cell power: load $(awk -v w=$load 'BEGIN { printf "%.3f", w * 1000 }') mW, idle $(awk -v w=$idle 'BEGIN { printf "%.3f", w * 1000 }') mW"

@@ -96,6 +96,31 @@ proc check {} {
     error "no Total or Macro line in $report"
   }
   puts [format "POWER total %.6e macro %.6e cells %.6e W" $total $macro [expr {$total - $macro}]]
+
+  # leakage of the spare cells, which the standard-cell figure includes
+  set spares [get_cells -quiet spare_*]
+  set leakage 0.0
+  if {[llength $spares]} {
+    set report [file rootname $activity].spares.rpt
+    report_power -instances $spares -digits 9 > $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set counted 0
+    foreach line $lines {
+      if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)\s*$} $line -> internal switching cell_leakage cell_total name]} {
+        if {![string is double -strict $cell_leakage]} {
+          error "unparsed line in $report: $line"
+        }
+        set leakage [expr {$leakage + $cell_leakage}]
+        incr counted
+      }
+    }
+    if {$counted != [llength $spares]} {
+      error "$report gives $counted of [llength $spares] spare cells"
+    }
+  }
+  puts [format "SPARES %d cells leakage %.6e W" [llength $spares] $leakage]
 }
 
 if {[catch check message]} {
