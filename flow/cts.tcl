@@ -44,14 +44,18 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# each macro's two clock gates are clocked two stages of the tree above the
+# each macro's write clock gate is clocked two stages of the tree above the
 # clock gate of its write registers, so that the macro's 50 ps of input hold
 # is met by skew rather than by delay cells on about 600 inputs. A macro
 # clock pin loads its gate with 25 fF, which an ICGx1 drives in about 150 ps
 # at SS, so a buffer beside the pin drives it and the gate sees one buffer
 # input; with that buffer the gate and buffer take about 40 ps, and the
 # second stage above the write registers' gate restores the lead.
-set tap_levels 2
+# The read clock gate hangs one stage lower. Its 64 outputs are captured by
+# registers of the bank's own gate, and a read clock two stages early put
+# 194 hold buffers on them (runs/12), against 8 read inputs that lose
+# the lead.
+set tap_levels {wclk 2 rclk 1}
 set macro_buffer BUFx12f_ASAP7_75t_L
 set bank 0
 foreach inst $macros gates $macro_gates {
@@ -68,14 +72,16 @@ foreach inst $macros gates $macro_gates {
       set net [[$driver findITerm A] getNet]
     }
   }
-  set tap [[$gate findITerm CLK] getNet]
-  for {set level 0} {$level < $tap_levels && [$tap getFirstOutput] ne "NULL"} {incr level} {
-    set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
-  }
 
   # gate and buffer sit beside the clock pin that they drive
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set taps {}
   dict for {pin macro_gate} $gates {
+    set tap [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < [dict get $tap_levels $pin] && [$tap getFirstOutput] ne "NULL"} {incr level} {
+      set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+    }
+    lappend taps [$tap getName]
     [$macro_gate findITerm CLK] connect $tap
     set gated [[$macro_gate findITerm GCLK] getNet]
     set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$bank]
@@ -91,7 +97,7 @@ foreach inst $macros gates $macro_gates {
     $macro_gate setPlacementStatus PLACED
     incr bank
   }
-  puts "$name clock gates [[dict get $gates wclk] getName] and [[dict get $gates rclk] getName] clocked from [$tap getName] ahead of [$gate getName]"
+  puts "$name clock gates [[dict get $gates wclk] getName] and [[dict get $gates rclk] getName] clocked from [join $taps { and }] ahead of [$gate getName]"
 }
 # stream input registers early
 # The minimum input delay is 0 from the mean clock arrival, so an ingress
@@ -154,9 +160,15 @@ set_max_transition 60 -clock_path [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # repair at both corners
+# The stage's setup estimate lies about 30 ps below the extracted figure
+# (runs/12), so the margin aims at the specification's 60 ps after routing.
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
+# the kit's delay cells, which the *xp* rule bars, serve hold repair alone
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
+set_dont_use $delay_cells
 connect_supplies
 
 detailed_placement

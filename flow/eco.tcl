@@ -14,12 +14,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 
-# anything left to mend
+# anything left to mend, setup at SS below the aim of 60 ps included
 set misses 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
-    if {[sta::worst_slack_scene $scene $side] < 0} {
+    set floor [expr {$corner eq "slow" && $side eq "max" ? 60 : 0}]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene $side]] < $floor} {
       incr misses
     }
   }
@@ -47,8 +48,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 62
+# the kit's delay cells, which the *xp* rule bars, serve hold repair alone
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8 -setup_margin 0
+set_dont_use $delay_cells
 detailed_placement
 connect_supplies
 

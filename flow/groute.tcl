@@ -60,8 +60,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 35 -repair_tns 100
+# the kit's delay cells, which the *xp* rule bars, serve hold repair alone
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
