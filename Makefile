@@ -124,17 +124,23 @@ GDS_RUN = $(OPENROAD_PNR) flow/final.tcl && \
 final: grid
 	$(call stage,final,$(STAMPS)/grid flow/final.tcl $(REPORT) $(COMMON),$(BUILD)/7_final.gds,$(GDS_RUN))
 
-# timing models one corner a session, hand-off constraints one mode a session
-VIEWS_RUN = VIEW_CORNER=slow $(OPENROAD_PNR) flow/views.tcl && \
-	VIEW_CORNER=fast $(OPENROAD_PNR) flow/views.tcl && \
-	VIEW_MODE=func $(OPENROAD_PNR) flow/views_sdc.tcl && \
+# hand-off constraints one mode a session, then timing models one corner a
+# session, each moved in two passes to the block's own port timing
+VIEWS_RUN = VIEW_MODE=func $(OPENROAD_PNR) flow/views_sdc.tcl && \
 	VIEW_MODE=shift $(OPENROAD_PNR) flow/views_sdc.tcl && \
+	VIEW_CORNER=slow $(OPENROAD_PNR) flow/views.tcl && \
+	VIEW_CORNER=fast $(OPENROAD_PNR) flow/views.tcl && \
+	for corner in slow fast; do \
+		for pass in first second; do \
+			VIEW_CORNER=$$corner VIEW_PASS=$$pass $(OPENROAD_PNR) flow/views_bound.tcl || exit 1; \
+		done; \
+	done && \
 	$(OPENROAD_PNR) flow/spare_list.tcl && \
 	cp $(BUILD)/7_final.gds $(VIEWS)/$(DESIGN).gds && \
 	scripts/check_pin_order.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins
 
 views: final
-	$(call stage,views,$(STAMPS)/final flow/views.tcl flow/views_sdc.tcl flow/spare_list.tcl scripts/check_pin_order.tcl $(COMMON) constraints/nashira_rtu_shift.sdc,$(VIEWS)/$(DESIGN).lef,$(VIEWS_RUN))
+	$(call stage,views,$(STAMPS)/final flow/views.tcl flow/views_sdc.tcl flow/views_bound.tcl flow/port_figures.tcl flow/spare_list.tcl scripts/check_pin_order.tcl $(COMMON) constraints/nashira_rtu_shift.sdc,$(VIEWS)/$(DESIGN).lef,$(VIEWS_RUN))
 
 IMAGE_RUN = $(PYTHON_EXE) flow/layout_image.py $(BUILD)/7_final.def $(BUILD)/reports/layout.png \
 	$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/port_figures.tcl
 
 # one corner a session, so that each timing view holds only its own delays
 set corner $::env(VIEW_CORNER)
@@ -19,23 +20,30 @@ read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $build/7_final.odb
 read_spef -corner $corner $build/7_final_$corner.spef
 
-# The model counts from the block's own pins, so the input driver and the
-# output load of the constraints are left out and the integrating level adds
-# its own. write_timing_model would count either into every arc once more.
-set channel [open $func_sdc]
-set constraints [read $channel]
-close $channel
-regsub -all -line {^(set_driving_cell|set_load) .*$} $constraints {} constraints
-set view_sdc $build/tmp/nashira_rtu_views.sdc
+# The block's port figures and clock insertion are taken before the model is
+# written, because after write_timing_model the clock-to-output figures read
+# about 1 ps short of a fresh session's. flow/views_bound.tcl moves every arc
+# of the model to these figures, so the constraints are read whole.
+read_sdc $views/nashira_rtu_func.sdc
 file mkdir $build/tmp
-set channel [open $view_sdc w]
-puts $channel $constraints
-close $channel
-set ::clock_tree_built 1
-read_sdc $view_sdc
+set channel [open $build/tmp/views_block_$corner.txt w]
+port_figures $channel
 
-write_timing_model -library_name nashira_rtu_$tag $views/nashira_rtu_[string tolower $tag].lib
+# earliest and latest clock arrival, a falling edge counted from its own time
+foreach clock {clk axi_clk} {
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach transition {rise fall} edge [list 0 [expr {[get_property [get_clocks $clock] period] / 2}]] {
+    set early [lmap pin $pins {[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition min] arrival}]
+    set late [lmap pin $pins {[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max] arrival}]
+    puts $channel "$clock insertion_min - $transition [format %.3f [expr {[sta::time_sta_ui [tcl::mathfunc::min {*}$early]] - $edge}]]"
+    puts $channel "$clock insertion_max - $transition [format %.3f [expr {[sta::time_sta_ui [tcl::mathfunc::max {*}$late]] - $edge}]]"
+  }
+}
+close $channel
+
+write_timing_model -library_name nashira_rtu_$tag $build/tmp/nashira_rtu_[string tolower $tag]_raw.lib
 file copy -force $build/7_final_$corner.spef $views/nashira_rtu_$corner.spef
+
 if {$corner ne "slow"} {
   exit 0
 }

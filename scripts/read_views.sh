@@ -16,7 +16,7 @@ fail() {
 
 command -v openroad > /dev/null || fail "openroad not found"
 for name in nashira_rtu.gds nashira_rtu.lef nashira_rtu.v nashira_rtu_ss.lib nashira_rtu_ff.lib \
-    nashira_rtu_slow.spef nashira_rtu_fast.spef nashira_rtu_func.sdc nashira_rtu_shift.sdc nashira_rtu.pins; do
+    nashira_rtu_slow.spef nashira_rtu_fast.spef nashira_rtu_func.sdc nashira_rtu_shift.sdc nashira_rtu.pins nashira_rtu.spares; do
   [ -s "$views/$name" ] || fail "$views/$name is missing"
 done
 [ -f "$database" ] || fail "database $database not found"
@@ -78,7 +78,11 @@ done
 # the abstract and both models in a one-instance top, then the comparison
 run model VIEW_STEP=model || fail "model timing stopped, see $out/model.log"
 grep "^model " "$out/model.log"
-run compare VIEW_STEP=compare || { cat "$out/compare.log"; fail "comparison stopped, see $out/compare.log"; }
+if ! run compare VIEW_STEP=compare; then
+  cat "$out/compare.log"
+  grep -q "^FAIL read_views" "$out/compare.log" && exit 1
+  fail "comparison stopped, see $out/compare.log"
+fi
 cat "$out/compare.log"
 echo "run time $(( $(date +%s) - start )) s"
 echo "PASS read_views"

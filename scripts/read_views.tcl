@@ -7,10 +7,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 suppress_message STA 1111
 
-# every view of the hand-off
+# every view of the hand-off, except for the comparison, which reads only
+# the figures of the steps before it
 foreach name {nashira_rtu.gds nashira_rtu.lef nashira_rtu.v nashira_rtu_ss.lib nashira_rtu_ff.lib
-              nashira_rtu_slow.spef nashira_rtu_fast.spef nashira_rtu_func.sdc nashira_rtu_shift.sdc nashira_rtu.pins} {
-  if {![file exists $views/$name] || [file size $views/$name] == 0} {
+              nashira_rtu_slow.spef nashira_rtu_fast.spef nashira_rtu_func.sdc nashira_rtu_shift.sdc nashira_rtu.pins nashira_rtu.spares} {
+  if {$step ne "compare" && (![file exists $views/$name] || [file size $views/$name] == 0)} {
     puts "FAIL read_views: $views/$name is missing"
     exit 1
   }
@@ -53,44 +54,49 @@ proc report_insertion {label values} {
   return $mean
 }
 
-# Port figures against the clock edge at the block's clock pin: setup and
-# hold of each input, the longest and shortest clock to each output. Data
-# count from the port's external delay, so its driver's delay is included.
+# Port figures against the clock edge at the block's clock pin, for rising
+# and falling data: setup and hold of each input, the longest and shortest
+# clock to each output. Data count from the port's external delay, so its
+# driver's delay is included.
 proc write_port_figures {corner file} {
   set channel [open $file w]
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach {side check} {max setup min hold} {
-      set worst ""
-      foreach end [find_timing_paths -from $port -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1] {
-        set start [[$end path] start_path]
-        set data [expr {[$end data_arrival_time] - [$start arrival]}]
-        if {$side eq "max"} {
-          set figure [expr {$data + [$end margin] - [$end target_clk_delay]}]
-        } else {
-          set figure [expr {[$end target_clk_delay] + [$end margin] - $data}]
+      foreach edge {rise fall} {
+        set worst ""
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1] {
+          set start [[$end path] start_path]
+          set data [expr {[$end data_arrival_time] - [$start arrival]}]
+          if {$side eq "max"} {
+            set figure [expr {$data + [$end margin] - [$end target_clk_delay]}]
+          } else {
+            set figure [expr {[$end target_clk_delay] + [$end margin] - $data}]
+          }
+          if {$worst eq "" || $figure > $worst} {
+            set worst $figure
+          }
         }
-        if {$worst eq "" || $figure > $worst} {
-          set worst $figure
+        if {$worst ne ""} {
+          puts $channel "$name $check $edge [ps $worst]"
         }
-      }
-      if {$worst ne ""} {
-        puts $channel "$name $check [ps $worst]"
       }
     }
   }
   foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach {side check} {max clock_to_output_max min clock_to_output_min} {
-      set worst ""
-      foreach end [find_timing_paths -to $port -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1] {
-        set figure [$end data_arrival_time]
-        if {$worst eq "" || ($side eq "max" ? $figure > $worst : $figure < $worst)} {
-          set worst $figure
+      foreach edge {rise fall} {
+        set worst ""
+        foreach end [find_timing_paths -${edge}_to $port -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1] {
+          set figure [$end data_arrival_time]
+          if {$worst eq "" || ($side eq "max" ? $figure > $worst : $figure < $worst)} {
+            set worst $figure
+          }
         }
-      }
-      if {$worst ne ""} {
-        puts $channel "$name $check [ps $worst]"
+        if {$worst ne ""} {
+          puts $channel "$name $check $edge [ps $worst]"
+        }
       }
     }
   }
@@ -246,12 +252,15 @@ switch $step {
 
     # The same budgets, counted from the clock pin, since the reference
     # registers are inside the model. The register files' derate has no
-    # cell to act on.
+    # cell to act on, and the models carry the block's own derate, so the
+    # chip's derate is kept off their arcs.
     set channel [open $views/nashira_rtu_func.sdc]
     set constraints [read $channel]
     close $channel
     regsub -all {\s-reference_pin \[get_pins \{[^\}]*\}\]} $constraints {} constraints
     regsub -all -line {^(current_design .*|.*fakeregfile_128x64.*)$} $constraints {} constraints
+    append constraints "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */nashira_rtu\]\n"
+    append constraints "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells */nashira_rtu\]\n"
     set channel [open $out/wrapper_func.sdc w]
     puts $channel $constraints
     close $channel
@@ -265,9 +274,13 @@ switch $step {
   }
 
   compare {
-    # model against block, the worst port of each group
+    # Model against block, the worst port and edge of each group. A model is
+    # pessimistic where it asks more setup or hold of an input or gives a
+    # longer longest or a shorter shortest clock to output than the block.
     set missing 0
-    puts [format "%-10s %-6s %-20s %9s %9s %9s %19s" group corner figure block model "model-block" "ports, range"]
+    set allowed 1.0
+    set optimistic 0
+    puts [format "%-10s %-6s %-20s %9s %9s %9s %19s %14s" group corner figure block model "model-block" "figures, range" pessimism]
     foreach corner {slow fast} {
       foreach side {block model} {
         set file $out/${side}_$corner.txt
@@ -278,26 +291,31 @@ switch $step {
         set figures($side) {}
         set channel [open $file]
         while {[gets $channel line] >= 0} {
-          lassign $line port check value
-          dict set figures($side) $port $check $value
+          lassign $line port check edge value
+          dict set figures($side) $port [list $check $edge] $value
         }
         close $channel
       }
       set rows {}
+      set ports {}
       dict for {port checks} $figures(block) {
-        dict for {check value} $checks {
-          if {![dict exists $figures(model) $port $check]} {
-            puts "no model figure: $corner $port $check"
+        dict for {key value} $checks {
+          lassign $key check edge
+          if {![dict exists $figures(model) $port $key]} {
+            puts "no model figure: $corner $port $check $edge"
             incr missing
             continue
           }
-          dict lappend rows [list [group_of $port] $check] [list $port $value [dict get $figures(model) $port $check]]
+          set model [dict get $figures(model) $port $key]
+          set pessimism [expr {$check eq "clock_to_output_min" ? $value - $model : $model - $value}]
+          dict lappend rows [list [group_of $port] $check] [list $port $value $model $pessimism]
+          lappend ports [list $port $check $edge $value $model $pessimism]
         }
       }
       dict for {port checks} $figures(model) {
-        dict for {check value} $checks {
-          if {![dict exists $figures(block) $port $check]} {
-            puts "no block figure: $corner $port $check"
+        dict for {key value} $checks {
+          if {![dict exists $figures(block) $port $key]} {
+            puts "no block figure: $corner $port $key"
             incr missing
           }
         }
@@ -308,8 +326,9 @@ switch $step {
         set worst_block ""
         set worst_model ""
         set differences {}
+        set margins {}
         foreach entry $entries {
-          lassign $entry port block model
+          lassign $entry port block model pessimism
           if {$check eq "clock_to_output_min"} {
             if {$worst_block eq "" || $block < $worst_block} { set worst_block $block }
             if {$worst_model eq "" || $model < $worst_model} { set worst_model $model }
@@ -318,14 +337,46 @@ switch $step {
             if {$worst_model eq "" || $model > $worst_model} { set worst_model $model }
           }
           lappend differences [expr {$model - $block}]
+          lappend margins $pessimism
         }
-        puts [format "%-10s %-6s %-20s %9.1f %9.1f %9.1f %5d, %5.1f to %5.1f" $group $corner $check \
+        puts [format "%-10s %-6s %-20s %9.1f %9.1f %9.1f %5d, %5.1f to %5.1f %5.1f to %4.1f" $group $corner $check \
           $worst_block $worst_model [expr {$worst_model - $worst_block}] [llength $entries] \
-          [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+          [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+          [tcl::mathfunc::min {*}$margins] [tcl::mathfunc::max {*}$margins]]
+      }
+
+      # every port and data edge, the most optimistic first
+      set ports [lsort -real -index 5 $ports]
+      set channel [open $out/ports_$corner.txt w]
+      puts $channel [format "%-20s %-20s %-4s %9s %9s %9s" port check edge block model pessimism]
+      foreach entry $ports {
+        puts $channel [format "%-20s %-20s %-4s %9.1f %9.1f %9.1f" {*}$entry]
+        if {[lindex $entry 5] < -$allowed} {
+          incr optimistic
+        }
+      }
+      close $channel
+      if {[llength $ports]} {
+        lassign [lindex $ports 0] port check edge block model pessimism
+        if {$pessimism < 0} {
+          puts "worst optimism $corner: [format %.1f [expr {-$pessimism}]] ps at $port $check $edge (block $block, model $model)"
+        } else {
+          puts "worst optimism $corner: none, least pessimism [format %.1f $pessimism] ps at $port $check $edge (block $block, model $model)"
+        }
+        lassign [lindex $ports end] port check edge block model pessimism
+        if {$pessimism > 0} {
+          puts "worst pessimism $corner: [format %.1f $pessimism] ps at $port $check $edge (block $block, model $model)"
+        } else {
+          puts "worst pessimism $corner: none, least optimism [format %.1f [expr {-$pessimism}]] ps at $port $check $edge (block $block, model $model)"
+        }
       }
     }
     if {$missing} {
       puts "FAIL read_views: $missing port figures found on one side only"
+      exit 1
+    }
+    if {$optimistic} {
+      puts "FAIL read_views: the models are optimistic by more than $allowed ps in $optimistic figures, see $out/ports_slow.txt and $out/ports_fast.txt"
       exit 1
     }
   }
