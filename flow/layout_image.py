@@ -12,6 +12,7 @@ for path in [def_path, *lef_paths]:
 
 # units by instance name, first match wins
 units = [
+    ("spare cells", 0x000000, r"spare_\d+_\d+_"),
     ("ingress", 0x4e79a7, r"u_ingress/"),
     ("write butterfly", 0xf28e2b, r"u_write_network/"),
     ("bank registers", 0x9c755f, r"g_bank\[\d\]\.u_bank/"),
