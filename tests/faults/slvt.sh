@@ -6,13 +6,14 @@ work=${FAULT_DIR:-build/faults}/slvt
 rm -rf $work
 mkdir -p $work
 
-# three cells in ten swapped to their slvt twins
+# three cells in ten swapped to their slvt twins, the dont_touch spares aside
 cat > $work/plant.tcl <<'TCL'
 read_db $::env(DATABASE)
 set db [ord::get_db]
 set count 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem flavor]} continue
   if {[incr count] % 10 >= 3} continue
