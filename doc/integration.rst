@@ -23,8 +23,9 @@ The chip's clock tree must balance the insertion delays below. Each figure is th
 mean of the early and late arrival at the clock pins, counted from the clock's edge
 at the block's pin with a ``BUFx2_ASAP7_75t_L`` driver, with the extracted
 parasitics of the final database and one corner loaded at a time. The register
-files are clocked through their own clock gates from a tap of the ``clk`` tree ahead
-of their write registers.
+files are clocked through their own clock gates from taps of the ``clk`` tree ahead
+of their write registers, the write clock two stages above the write registers'
+gate and the read clock one stage above.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -36,34 +37,41 @@ of their write registers.
      - FF mean
      - FF min
      - FF max
-   * - ``clk``, 11,483 registers
-     - 352.2
-     - 293.6
-     - 404.2
-     - 208.2
-     - 172.3
-     - 251.0
+   * - ``clk``, 11,490 registers
+     - 346.8
+     - 294.2
+     - 398.5
+     - 202.9
+     - 175.5
+     - 236.8
    * - ``axi_clk``, 123 registers
-     - 396.7
-     - 391.0
-     - 399.0
-     - 231.1
-     - 227.3
-     - 232.8
-   * - Register files, ``wclk`` and ``rclk`` (8 each, estimate)
-     - 260.1
-     - 216.0
-     - 310.5
-     - 157.2
-     - 126.6
-     - 195.4
+     - 395.5
+     - 388.5
+     - 398.0
+     - 230.4
+     - 226.1
+     - 232.1
+   * - Register files, ``wclk`` (8, estimate)
+     - 241.4
+     - 209.3
+     - 285.0
+     - 140.6
+     - 120.0
+     - 171.6
+   * - Register files, ``rclk`` (8, estimate)
+     - 292.0
+     - 264.7
+     - 322.2
+     - 170.6
+     - 153.1
+     - 187.0
 
-The ``axi_clk`` tree ends about 45 ps later than the ``clk`` tree at SS and 23 ps
-later at FF. The crossings meet hold with that difference. Beyond the 8 ps of hold
-uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin at most
-7.2 ps after ``clk`` and at most 32.1 ps before it at FF (33.4 and 72.5 ps at SS),
-which are the hold slacks of the crossings in each direction (release 1.1, read
-back from the views by ``scripts/read_views.sh``).
+The ``axi_clk`` tree ends about 49 ps later than the ``clk`` tree at SS and
+28 ps later at FF. The crossings meet hold with that difference. Beyond the
+8 ps of hold uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin
+at most 13.5 ps after ``clk`` and at most 33.7 ps before it at FF (42.6
+and 73.1 ps at SS), which are the hold slacks of the crossings in each
+direction (release 1.2, read back from the views by ``scripts/read_views.sh``).
 
 In scan shift both clocks run at 100 MHz from the same source.
 
@@ -140,10 +148,11 @@ weaker than ``BUFx2_ASAP7_75t_L``, and every output is timed into 10 fF. Minimum
 delays are 0.
 
 Every port register is clocked within 5% of the period (58.8 ps) of the mean
-``clk`` arrival: in release 1.1 within 42.2 ps at SS, 32.3 ps at TT and 27.1 ps at FF,
-the farthest being an egress output register before the mean. The stream input
-registers are clocked one tree stage early, about 25 ps before the mean at SS and
-10 ps at FF, to meet input hold with the minimum input delay of 0; that stage is
+``clk`` arrival: in release 1.2 within 52.6 ps at SS, 36.7 ps at TT and 27.4 ps
+at FF, the farthest being the stream input register
+``u_ingress/g_group[6].head_group[44]``, early at every corner. The stream input
+registers are clocked one tree stage early, up to 52.6 ps before the mean at SS and
+27.4 ps at FF, to meet input hold with the minimum input delay of 0; that stage is
 taken from the input paths' setup (Nashira-RTU specification, section Stream input
 registers early).
 
@@ -178,20 +187,102 @@ register nearest the mean clock arrival each time they are read, with a helper o
 the sign-off tool. The views stage reads them on the final database with the
 extracted parasitics of both corners and the tree built, and writes them out again,
 so each port delay names its reference register and both clocks are propagated.
-The files read no other file and apply to the final netlist with its SPEF, for
-example in flat timing of the chip. In ``shift`` OpenSTA passes no edge through a
-clock gate whose test enable is held high, so it reports the registers behind the
-gates as unconstrained. The sign-off timing of the block times them.
+The files read no other file and apply to the final netlist with its SPEF. In
+``shift`` OpenSTA passes no edge through a clock gate whose test enable is held
+high, so it reports the registers behind the gates as unconstrained. The sign-off
+timing of the block times them.
 
-The Liberty models are written one corner a session from the ``func`` constraints
-without the input driver and the output load, which the chip supplies. They carry
-no on-chip variation for paths inside the block, are measured with an ideal edge at
-the clock pin, and keep only the longest path to each output. Against the block's
-own timing they are optimistic by up to 48 ps in input setup and 34 ps in input
-hold at SS (25 and 16 ps at FF), and by up to 17 ps in the longest and 19 ps in the
-shortest clock to output (release 1.1) (Nashira-RTU run records, hand-off views). Paths that
-cross the block's ports must be closed in flat timing with the netlist, both SPEF
-files and the hand-off SDC, or with these margins added to the models.
+The Liberty models ``nashira_rtu_ss.lib`` and ``nashira_rtu_ff.lib`` stand for the
+block in chip timing in mode ``func``. Each is made in a session of its own corner,
+on the final database with that corner's extracted parasitics. OpenSTA's
+``write_timing_model`` gives the arcs and the load dependence of their tables. Every
+arc is then moved so that the model, used in place of the block with the ``func``
+hand-off constraints and the same clock arrival at the clock pins, gives the
+block's own figure at that port with 0.3 ps to spare on the pessimistic side. The
+block's figures are taken for each port, clock and data edge, with the block's
+derates, its propagated clock trees, a ``BUFx2_ASAP7_75t_L`` driver at every input
+and 10 fF on every output, as in the port budgets above. Each model contains the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Contents
+   * - Inputs
+     - Setup and hold against the capturing clock for every signal and scan input,
+       rising and falling data separately. The resets have setup only, because
+       their hold is not checked.
+   * - Outputs
+     - A longest and a separate shortest clock-to-output arc for every output,
+       each a table over the output load.
+   * - Variation
+     - The block's own derates (5% on cells and nets, 10% on the register files)
+       on every path inside the block.
+   * - Clock pins
+     - The earliest and the latest arrival at any register, latch or register-file
+       clock pin of each clock, as min and max clock tree path (table below).
+
+.. list-table:: Clock tree path in the models, rising edge (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 244.9
+     - 428.8
+     - 141.9
+     - 254.4
+   * - ``axi_clk``
+     - 365.3
+     - 423.7
+     - 213.1
+     - 246.5
+
+These span the clock pins of every register and latch and count the block's
+derates, so they are wider than the register figures of section Clocks, which give
+the mean of the early and late arrival. The register files' clock pins are not among
+them: their ``wclk`` and ``rclk`` arrive earlier (section Clocks), and their timing
+is inside the models' arcs. The figures are those of the release 1.2 views, as read
+back by ``scripts/read_views.sh``.
+
+The two clock-to-output arcs of an output are both stated for ``scan_en`` low. They
+differ in their ``sdf_cond`` only, because OpenSTA merges timing groups that agree
+in pins, type and condition. The timing tool must take the shorter arc for early
+paths and the longer one for late paths, as OpenSTA does.
+
+The chip supplies the rest on its own side of the pins: the clock uncertainty, its
+own on-chip variation on its cells, nets and clock tree up to the block's clock
+pins, the driver of each input and the load of each output. The models already
+carry the block's derates, so the chip's derate must be kept off their arcs, for
+example with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
+model's library cell. A derate applied to a model as well makes its
+clock-to-output arcs more pessimistic by that share (about 30 ps at SS for 5%),
+never optimistic. The setup
+and hold arcs are timing checks and take no cell-delay derate. The figures are
+exact at the hand-off driver and load. Under another load the clock-to-output arcs
+follow the slope of ``write_timing_model``'s tables. The setup and hold values do
+not depend on the input's slew, so every input must be driven at least as strongly
+as by ``BUFx2_ASAP7_75t_L`` (section Pins and port timing).
+
+The models cover ``func`` only. They are made with ``scan_en`` held low and have no
+arc from ``scan_en``. Scan shift is closed at the chip on the netlist with both SPEF
+files and ``nashira_rtu_shift.sdc``. At 100 MHz every port has 4.0 ns of the 10 ns
+period, so setup has a wide margin, but hold does not depend on the period and must
+be met there as in ``func``.
+
+``scripts/read_views.sh`` times the block flat and a one-instance top on each model
+with the ``func`` hand-off constraints, and compares them port by port. It fails
+when a model is optimistic by more than 1 ps at any port in either corner, or when a
+figure is found on one side only, and it lists every port's difference in its
+output folder, the most optimistic first. Rising and falling data are compared
+separately. On the release 1.2 database the models are between 0.2 and
+0.4 ps on the pessimistic side of the block at every port, check and data edge,
+at both corners.
 
 Power
 -----
@@ -224,7 +315,7 @@ chip's bump map must match or improve on.
      - 0.7 V at TT, at the power of the sustained workload
    * - Register-file power
      - The typical model's power plus 1.5 mW per macro, 5.15 mW per macro in
-       release 1.1 (6.22 mW in release 1.0)
+       release 1.2 (5.15 mW in release 1.1)
 
 The specification's 3% per rail (21 mV) is the block's share, from the bump to the
 cell rails, including the M8 and M9 straps over its area. The drop in the bumps, the
@@ -238,7 +329,7 @@ standard cells, the register files by their typical model, and the specification
 instead of replacing it. The static IR drop is computed at that same power, so each
 register file draws about 5.2 mW in the analysis, more than the specification's
 1.5 mW, and the drop is on the conservative side. The static drop at that power is
-1.20% (8.4 mV) on VDD and 2.09% (14.6 mV) on VSS (estimate). The idle ratio covers the standard
+1.20% (8.4 mV) on VDD and 2.04% (14.2 mV) on VSS (estimate). The idle ratio covers the standard
 cells only. Every figure that includes the register files rests on their
 typical-only model and is an estimate (section Register-file model). How the parts
 are read from the sign-off figures is given in the Nashira-RTU specification,
@@ -246,36 +337,39 @@ section Power figures.
 
 .. list-table:: Power at TT (estimate)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Part
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Standard cells at full load
-     - 26.66 mW
      - 25.46 mW
+     - 25.09 mW
    * - Register files by their typical model at full load, eight macros
-     - 37.78 mW
      - 29.19 mW
+     - 29.20 mW
    * - Added share, 8 x 1.5 mW
      - 12.00 mW
      - 12.00 mW
    * - Block power at full load, as signed off
-     - 76.44 mW
      - 66.65 mW
+     - 66.29 mW
    * - Each register file in the IR-drop analysis
-     - 6.22 mW
+     - 5.15 mW
      - 5.15 mW
    * - Standard cells at idle
-     - 1.44 mW
      - 1.23 mW
+     - 1.21 mW
    * - Register files by their typical model at idle, eight macros
-     - 37.63 mW
      - 1.03 mW
+     - 1.03 mW
+   * - Spare cells, leakage at idle
+     - none
+     - 0.0002 mW
 
 The full-load figures are those of sign-off. The idle figures come from the
 project's idle-power script on the same database, with the clock running and no
-traffic (Nashira-RTU run records, release 1.1 run). In release 1.0 the register
+traffic (Nashira-RTU run records, release 1.2 run). In release 1.0 the register
 files drew nearly as much at idle as at full load, because their model puts almost
 all of its power on the two clock pins, which toggled in every cycle. From release
 1.1 each bank's ``wclk`` and ``rclk`` come from clock gates enabled only in cycles
@@ -286,13 +380,13 @@ Scan
 ----
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``scan_en`` high at 100 MHz. ``scan_en`` also opens every clock gate. Chains 0 and 1
-hold 1,451 flops and chains 2 to 7 hold 1,450. Chain 0 starts with the 121 AXI-domain
+``scan_en`` high at 100 MHz. ``scan_en`` also opens every clock gate. Chain 0
+holds 1,452 flops and chains 1 to 7 hold 1,451. Chain 0 starts with the 121 AXI-domain
 flops and continues into the core domain through one lockup latch
 (``DLLx1_ASAP7_75t_L``, clocked by ``axi_clk`` and open while it is low), so the chip
 needs no lockup latch between the chains. The chain flops are SDFH cells, which
-invert through QN, so chains 0 and 1, with an odd count, return their input
-inverted. The reset synchronizer flops are in no chain.
+invert through QN, so chains 1 to 7, with an odd count, return their input
+inverted. The reset synchronizer flops and the spare flops are in no chain.
 
 The chains see no register file: each macro is a black box to scan. A stuck-at
 fault on the enable or the output of the 16 clock gates in front of the macros'
@@ -305,8 +399,8 @@ Register-file model
 
 The ``fakeregfile_128x64`` macro comes with a typical-only timing model (0.7 V, 25 C)
 whose tables are flat. The same figures are used at every corner. Its power tables
-give about 3.6 mW per macro at the workload in release 1.1 (4.7 mW in release 1.0,
-with ungated clocks), to which sign-off adds the
+give about 3.65 mW per macro at the workload in release 1.2 (4.7 mW in release
+1.0, with ungated clocks), to which sign-off adds the
 specification's 1.5 mW (section Power). Every timing and power figure that involves
 the macros, including the macro arcs inside the block's SS and FF Liberty models, the
 power and the IR drop, is therefore an estimate and must be treated as such at the
@@ -342,9 +436,26 @@ Hand-off views
    * - ``nashira_rtu.pins``
      - Each pin's edge, layer and centre, south to north or west to east along each
        edge, and the supply straps as ``top``.
+   * - ``nashira_rtu.spares``
+     - Each spare cell's name, kind, cell, location, orientation and whether it is
+       ``dont_touch`` (section Spare cells).
 
 ``scripts/read_views.sh`` reads the views back as an integrator would and compares
 the models with the block's own timing.
+
+Spare cells
+-----------
+
+The block carries 1,386 spare cells in 99 clusters on a grid of about 15 um over the
+whole core, so that a logic fix after tape-out can be made in metal alone (the
+Nashira-RTU specification, section Spare cells, gives the mix of each cluster). The
+spares are RVT. Every spare input is tied low by the cluster's ``TIELOx1``, and the
+spare outputs are unconnected. The gates and tie cells are ``dont_touch``, the flops
+are not, and a spare flop's clock pin is tied low, so no spare is on a clock tree.
+``nashira_rtu.spares`` lists each spare cell with its kind, cell, location and
+orientation. A fix that uses a spare flop must move its clock pin to a leaf net of
+the ``clk`` tree and check hold there, and the block's views must then be written
+again.
 
 What sign-off leaves out
 ------------------------
@@ -363,9 +474,9 @@ The block passes the project's sign-off, whose checks state what they leave out:
 Release figures
 ---------------
 
-The figures below, and those above, come from the release 1.1 run: the block
-rebuilt in a fresh clone from an empty build folder and signed off with SIGNOFF
-PASS (Nashira-RTU run records, release 1.1 run).
+The figures below, and those above, come from the release 1.2 run: the block
+rebuilt in a fresh clone from an empty build folder at one commit and signed off
+with SIGNOFF PASS (Nashira-RTU run records, release 1.2 run).
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +484,16 @@ PASS (Nashira-RTU run records, release 1.1 run).
    * - Item
      - Figure
    * - Idle standard-cell power over full load, TT
-     - 4.83%
+     - 4.82%
    * - Worst setup slack of the accumulator loop, SS
-     - +300.3 ps
+     - +315.7 ps
    * - Worst setup slack of the stall path, SS
-     - +399.0 ps
+     - +413.3 ps
    * - SLVT share of the cells
-     - 0.00% (3 cells)
+     - 0.01% (5 of 73,988)
    * - Static IR drop, VDD and VSS (estimate)
-     - 1.20% and 2.09%
+     - 1.20% (8.4 mV) and 2.04% (14.2 mV)
    * - Placed standard cells, against about 80,000 planned
-     - 74,758
+     - 74,832, 1,386 of them spares
+   * - Hold buffers
+     - 1,609

@@ -178,7 +178,10 @@ There are eight accumulator lanes. Lane *k* (0 to 7) serves columns *k* and k + 
 and has one accumulator register for each column, but one converter, one loop adder
 and one drain. A read-stream row therefore takes two advancing cycles in the
 accumulators, columns 0 to 7 in the first and columns 8 to 15 in the second, and
-the sequencer keeps successive ``ACCUMULATE`` rows at least two cycles apart. Each
+the sequencer keeps successive ``ACCUMULATE`` rows at least two cycles apart. The
+register that marks the second cycle of a row (``upper_pending``) is copied once for
+each lane (``select_upper``), because a single flop driving the 256 column selects
+of both lane groups set the worst setup path of release 1.1. Each
 lane converts its input to 48-bit fixed point one stage ahead of the loop. The loop
 itself is a single cycle that either loads the addend (first row of a segment) or
 adds it to the accumulator of the same column with saturation. At the close of a
@@ -938,6 +941,58 @@ clocks, resets and scan are on the south edge, in the order given in the Nashira
 integration notes (section Pins). Signals use M1 to M7, clocks are routed on M4 to
 M7 with a wider rule, and M8 and M9 carry the chip's power grid.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out must be made in metal alone, so clusters of spare cells are
+placed on a grid of 14.58 x 15.12 um over the whole core. A cluster that would fall
+on a macro column or its 3 um halo moves sideways to the nearer free side, into the
+west strip or the bank channel. The 99 clusters hold 1,386 cells, about 1.8% of
+the placed cells, and no standard cell of any unit lies more than about 15 um from
+a cluster. Each cluster holds the cells below, all RVT, and
+one ``TIELOx1_ASAP7_75t_R`` that holds every spare input low. The gates are
+``dont_touch``. The flop is left free, because the tree builder stops on a
+``dont_touch`` flop, and its clock pin is tied low with its other inputs, so that it
+stays off the clock tree and draws no clock power.
+
+.. list-table:: Spare cells in each cluster
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Kind
+     - Cell
+     - Typical use
+   * - ``inv``, ``inv_strong``
+     - ``INVx2``, ``INVx4``
+     - inversion, polarity fixes
+   * - ``buf``, ``buf_strong``
+     - ``BUFx2``, ``BUFx4``
+     - buffering, hold delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - gating a term
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - small and-or terms
+   * - ``xor2``
+     - ``XOR2x1``
+     - parity and compare fixes
+   * - ``mux2``
+     - ``AO22x1``
+     - a 2-to-1 select with ``inv``, since the kit has no multiplexer cell
+   * - ``flop``
+     - ``SDFHx1``
+     - a missing register stage
+   * - ``tie``
+     - ``TIELOx1``
+     - holds the cluster's inputs
+
+A fix that uses a spare gate disconnects its inputs from the tie net and wires it
+in. A fix that uses the spare flop must also move its ``CLK`` from the tie net to
+the nearest leaf net of the ``clk`` tree, tie ``SE`` low or join it to ``scan_en``,
+and then check the hold of its ``D`` input and the load of that leaf net. The flop is
+not in a scan chain. The hand-off views list every spare cell with its location.
+
 Power grid and IR drop
 ----------------------
 
@@ -951,8 +1006,8 @@ passes through the centre of each of its pads.
 Static IR drop is computed at the workload's power at TT (0.7 V), where the 3% limit
 per rail is 21 mV. The limit holds with each register file taken as 1.5 mW. Sign-off
 adds these 1.5 mW to the power that the register files' typical model already gives
-each macro, rather than replacing it, so the drop is computed at about 5.2 mW per
-register file in release 1.1 and 6.2 mW in release 1.0 (section Power figures). The analysis draws more current in the bank
+each macro, rather than replacing it, so the drop is computed at about 5.15 mW per
+register file in release 1.2 and 6.2 mW in release 1.0 (section Power figures). The analysis draws more current in the bank
 band than the limit assumes, and the computed drop is on the conservative side. The
 rails are fed at the chip's bumps, assumed 50 um apart for each rail with 16 um pads,
 as points on the M9 straps under each pad. Modelling them as whole straps would hide
@@ -1028,35 +1083,42 @@ register files by their model plus the added share.
 
 .. list-table:: Sign-off power at TT (estimate)
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Part
-     - Release 1.0, full load
      - Release 1.1, full load
      - Release 1.1, idle
+     - Release 1.2, full load
+     - Release 1.2, idle
    * - Standard cells
-     - 26.66 mW
      - 25.46 mW
      - 1.26 mW
+     - 25.09 mW
+     - 1.23 mW
    * - Register files by their typical model, eight macros
-     - 37.78 mW
      - 29.19 mW
+     - 1.03 mW
+     - 29.20 mW
      - 1.03 mW
    * - Added share, 8 x 1.5 mW
      - 12.00 mW
      - 12.00 mW
      - 12.00 mW
+     - 12.00 mW
    * - Sign-off power
-     - 76.44 mW
      - 66.65 mW
      - 14.30 mW
+     - 66.29 mW
+     - 14.26 mW
    * - Each register file in the IR-drop analysis
-     - 6.22 mW
+     - 5.15 mW
+     - 
      - 5.15 mW
      - 
 
-The idle column is the sign-off ``power`` check run alone over the workload's idle
-window (Nashira-RTU run records, release 1.1 run).
+The idle columns are the sign-off ``power`` check run alone over the workload's idle
+window (Nashira-RTU run records, release 1.1 and release 1.2 runs). Release 1.0 drew
+76.44 mW at full load, 37.78 mW of it in the register files by their model.
 
 Every figure that includes the register files is an estimate, because their model
 is typical-only and its tables are flat. By that model each register file drew
@@ -1113,13 +1175,16 @@ Hold is met at SS and at FF. Minimum port delays are 0.
 The accumulator loop and the stall path are reported as separate figures at
 sign-off. The ``fakeregfile_128x64`` model needs 50 ps of hold and 50 ps of setup at
 each input and gives its output 218 ps after the clock. Rather than pad about 600
-macro inputs with delay cells, each macro's two clock gates are clocked from the
+macro inputs with delay cells, each macro's write clock gate is clocked from the
 tree two stages above the clock gate of the bank's write registers, and a buffer
-beside each macro clock pin drives its 25 fF. The macro clock then leads the write
+beside each macro clock pin drives its 25 fF. The write clock then leads the write
 registers by about 90 to 150 ps at SS and 55 to 90 ps at FF (clock-tree stage at
 placement), which covers 50 ps of hold plus 8 ps of uncertainty less the registers'
 minimum clock-to-output. The lead costs the write paths as much setup, against
-about 1,000 ps left on those short paths. The SRAM model is typical-only and has
+about 1,000 ps left on those short paths. The read clock gate is clocked one stage
+lower. Its 64 read-data outputs are captured by registers behind the bank's own
+gate, and a read clock that leads them by two stages needs hold delay on every
+read-data bit, while only the 8 read inputs need the lead. The SRAM model is typical-only and has
 the same figures at every corner, so every macro figure here is an estimate.
 
 Stream input registers early
@@ -1137,6 +1202,36 @@ the live ``in_valid`` to the ingress gate enables about 355 ps (table above). Th
 output registers stay where the tree puts them, about 10 to 15 ps before the
 mean, so the output paths keep at least their 611 ps. Clocking the ingress gates two stages higher would put the
 registers about 60 ps before the mean at SS, outside the window.
+
+Repair margins and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired at the clock-tree stage to 40 ps and at the global-route stage to
+35 ps above the 35 ps uncertainty, and the ECO stage on the extracted routed block
+repairs to 62 ps whenever setup at SS is below 60 ps. The two earlier stages
+estimate setup about 30 ps below the extracted figure, because they take the wires
+from placement or the global route (release 1.1: 6.7 ps at global route, 37.1 ps
+after extraction), so their margins aim at 60 ps at sign-off. Hold is repaired to
+10 ps above the 8 ps uncertainty at the clock-tree and global-route stages and to
+8 ps at the ECO stage. The margins come from timing the release 1.1 stage databases
+endpoint by endpoint against sign-off at FF (runs/13). Over the 11,693 endpoints
+with less than 20 ps of hold slack at sign-off, the global-route estimate is at most
+8.4 ps optimistic on register-to-register paths, register-file inputs and AXI ports,
+and 4.6 ps at the 99th percentile, so 10 ps covers them. The 27 endpoints that it
+leaves, 23 crossings between ``clk`` and ``axi_clk``, two stream handshakes and two
+scan links, are up to 30 ps optimistic and are caught by the ECO stage on extracted
+parasitics. The clock-tree estimate has a 99th percentile of 7 to 9 ps, inside the
+margin, but a tail of up to 47 ps on one bank's register-file inputs and 25 ps on
+the crossings, so the tree stage
+is a first pass whose misses the two later stages repair, and a larger margin there
+would add delay that extraction does not need.
+
+Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT, which
+the platform's exclusion of ``*xp*`` cells otherwise bars. They are freed for the
+hold repair alone and barred again at once, so that setup repair and resizing never
+pick them. The clock-tree stage's hold repair then placed 1,332 ``HB4xp67`` where
+release 1.1 placed 2,568 buffers (runs/13). Most of them sit on the stream inputs,
+whose minimum input delay is 0 from the mean clock arrival.
 
 Resets carry a ``set_max_delay`` of one core period to the first synchronizer flop,
 with hold not checked, because the input is asynchronous and is synchronized in its

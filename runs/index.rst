@@ -198,3 +198,33 @@ parasitics.
      - 0
      - 13,081
      - 12_release_1_1
+   * - release 1.0 rebuilt to global route, select path timed
+     - ae6e84c
+     - global route
+     - +33.2
+     - 0
+     - 
+     - 
+     - not run
+     - 
+     - 13_release_1_2
+   * - release 1.2 trial, delay cells, spares, select copies, margins
+     - 0928013
+     - sign-off checks and own scripts
+     - +68.3 (sign-off)
+     - 0
+     - +8.1 (fast, sign-off)
+     - 0
+     - 0
+     - 13,205
+     - 13_release_1_2
+   * - release 1.2 run, clean rebuild at one commit
+     - 4a79df3 (@RELEASE_COMMIT@ release check)
+     - sign-off, own scripts and release check
+     - +68.3 (sign-off)
+     - 0
+     - +8.1 (fast, sign-off)
+     - 0
+     - 0
+     - 13,205
+     - 13_release_1_2

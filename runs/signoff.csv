@@ -7,16 +7,16 @@ nashira_rtu,bench_load_end_ns,1722
 nashira_rtu,bench_load_start_ns,149
 nashira_rtu,bench_reduce_tile_cycles,16
 nashira_rtu,bench_transpose_tile_cycles,16
-nashira_rtu,cell_area_um2,10701.5
+nashira_rtu,cell_area_um2,10825.4
 nashira_rtu,core_area_um2,23024.4
 nashira_rtu,die_area_um2,24367.4
 nashira_rtu,excepted_endpoints,8
 nashira_rtu,exceptions,10
-nashira_rtu,hold_slack_ns,0.007173
+nashira_rtu,hold_slack_ns,0.008072
 nashira_rtu,max_delays_ns,11.176
 nashira_rtu,period_ns,1.176
-nashira_rtu,power_mw,66.6473
-nashira_rtu,setup_slack_ns,0.036761
-nashira_rtu,synth_cells,70157
-nashira_rtu,timed_endpoints,49294
-nashira_rtu,wire_length_um,466826
+nashira_rtu,power_mw,66.2917
+nashira_rtu,setup_slack_ns,0.068266
+nashira_rtu,synth_cells,70171
+nashira_rtu,timed_endpoints,49322
+nashira_rtu,wire_length_um,466202
