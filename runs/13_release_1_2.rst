@@ -147,12 +147,48 @@ Release check
 -------------
 
 With those figures committed to ``runs/signoff.csv`` and ``signoff/pending``
-emptied, the clone moved to that commit (@RELEASE_COMMIT@), whose stage inputs are
+emptied, the clone moved to that commit (af393da), whose stage inputs are
 those of 4a79df3, and ran the release check on the same database:
 
 ::
 
-@RELEASE_LINES@
+   signoff run signoff/nashira_rtu.toml --release -j 8 --out build/signoff/release
+   signoff 1.6d: nashira_rtu (block, asap7); logs in build/signoff/release
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 57 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  crossings    3 of 3 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  lvs          7 of 7 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 269 s
+   PASS  bench        16 of 16 items passed, 281 s
+   PASS  macros       7 of 7 items passed, 358 s
+   PASS  parasitics   3 of 3 items passed, 379 s
+   PASS  electrical   13 of 13 items passed, 380 s
+   PASS  slack        36 of 36 items passed, 381 s
+   PASS  corners      11 of 11 items passed, 381 s
+   PASS  rtl          7 of 7 items passed, 500 s
+   PASS  power        4 of 4 items passed, 502 s
+   PASS  routing      6 of 6 items passed, 584 s
+   PASS  gatesim      24 of 24 items passed, 613 s
+   PASS  drc          3 of 3 items passed, 650 s
+   PASS  ir           2 of 2 items passed, 671 s
+   PASS  mutants      2 of 2 items passed, 716 s
+   PASS  clocks       16 of 16 items passed, 846 s
+   PASS  constrained  19 of 19 items passed, 846 s
+   PASS  exceptions   3 of 3 items passed, 846 s
+   PASS  sdc          21 of 21 items passed, 846 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nashira_rtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Against release 1.1
 -------------------

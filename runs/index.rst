@@ -219,7 +219,7 @@ parasitics.
      - 13,205
      - 13_release_1_2
    * - release 1.2 run, clean rebuild at one commit
-     - 4a79df3 (@RELEASE_COMMIT@ release check)
+     - 4a79df3 (af393da release check)
      - sign-off, own scripts and release check
      - +68.3 (sign-off)
      - 0

@@ -27,8 +27,8 @@ the hand-off views and ran `signoff run signoff/nashira_rtu.toml`: SIGNOFF
 PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable). Every own script
 that it runs after the command passed, with every fault case caught. On the
 same database, `signoff run signoff/nashira_rtu.toml --release` at commit
-@RELEASE_COMMIT@, which records the run's figures, passed every release bar:
-SIGNOFF PASS, @RELEASE_PASS@ checks passed. This is the release 1.2 run
+af393da, which records the run's figures, passed every release bar:
+SIGNOFF PASS, 29 checks passed. This is the release 1.2 run
 (runs/13), made by one make at one commit, and the figures below come from it.
 The whole rebuild took 5,638 s from an empty folder. A clean rebuild on
 another host can give figures a few ps from the recorded ones, because the
@@ -38,7 +38,7 @@ clock-tree stage does not repeat across hosts (runs/08, runs/10).
 |---|---|---|
 | 1.0 | ae6e84c | the first signed-off block |
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
-| 1.2 | @RELEASE_COMMIT@, tagged `v1.2` | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
+| 1.2 | af393da (release check), tagged `v1.2` on the commit that records the check | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 
 A fresh clone shows no tags, so the commit is the reference; releases 1.0 and
 1.1 stay buildable from their commits.
