@@ -38,7 +38,7 @@ clock-tree stage does not repeat across hosts (runs/08, runs/10).
 |---|---|---|
 | 1.0 | ae6e84c | the first signed-off block |
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
-| 1.2 | af393da (release check), tagged `v1.2` on the commit that records the check | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
+| 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 
 A fresh clone shows no tags, so the commit is the reference; releases 1.0 and
 1.1 stay buildable from their commits.
