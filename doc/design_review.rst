@@ -10,10 +10,13 @@ found when the job rules were written out in full. R-18 was found at trial
 synthesis. Rows R11-1 to R11-4 come from the review of the change that gates the
 register files' clocks (release 1.1), held on the requirements and the changed part
 of the plan alone; the cases that it worked through and found sound are listed
-after the table. Bench runs are named by their test argument, and flow items by the check
-or the record in ``runs/`` that covers them. A bench result of "passes" means that
-the run passes in the bench check of sign-off on the 8-lane RTL, where all 12 runs
-pass.
+after the table. Rows R13-1 to R13-5 cover the register-map change of release 1.3
+(specification, section Revisions), made in metal alone on the release 1.2 layout.
+Their runs are planned and have no result yet. ``REVISION`` is a constant and needs
+no row of its own, and test=regs reads it. Bench runs are named by
+their test argument, and flow items by the check or the record in ``runs/`` that
+covers them. A bench result of "passes" means that the run passes in the bench check
+of sign-off on the 8-lane RTL, where all 12 runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +303,72 @@ pass.
      - The register files draw 29.19 mW by their model at full load and 1.03 mW at
        idle; the standard cells 1.23 mW at idle, an idle ratio of 4.83%
        (``runs/12_release_1_1.rst``).
+   * - R13-1
+     - Kept with ``nan_seen`` and ``acc_saturated`` in the core domain,
+       ``push_refused`` would be cleared by a core reset between a refused push and
+       the driver's read of ``FLAGS``, and the driver would take the whole batch as
+       accepted.
+     - minor
+     - The flag is a flop of the AXI target on ``axi_clk``, set at the edge that
+       accepts the refused push. The AXI reset clears it and a core reset leaves
+       it. Bits 0 and 1 keep their core domain.
+     - test=regs (each refusal cause, core reset leaves the flag, AXI reset
+       clears it), model tests of ``Registers``
+     - Not yet run.
+   * - R13-2
+     - A refused push and a write of 1 to ``FLAGS`` bit 2 at one edge. If the
+       clear won, the refusal would be lost.
+     - minor
+     - None needed at the port, because the target accepts at most one write per
+       edge and the two cannot meet. The logic still gives the refusal priority,
+       as the core does for a flag event against a clear.
+     - test=regs (a refused push and a clear on back-to-back writes, in both
+       orders), model test of ``push_refused_next``
+     - Not yet run.
+   * - R13-3
+     - A core reset while ``push_refused`` is set, with a push held in the write
+       channel. A read of ``FLAGS`` during the reset returns bits 0 and 1 from a
+       core in reset, cleared at its edge 5, beside bit 2 from the AXI domain.
+     - minor
+     - None in the logic. The flag's clock gate opens only for an accepted write
+       or the AXI reset, and no write is accepted while the core is in reset, so
+       the flag holds and the held push is checked only when it is accepted
+       afterwards. The Nashira-RTU interface (section Flags) states what a
+       ``FLAGS`` read returns during and after a core reset.
+     - test=regs (core reset with the flag set), test=core_reset (access in
+       the first cycle after the reset)
+     - Not yet run.
+   * - R13-4
+     - A ``FLAGS`` read whose AR handshake completes at the edge that accepts a
+       refused push returns bit 2 clear, because read data is taken from the
+       values just before the AR edge. A driver that reads before the push's B
+       handshake can miss the refusal.
+     - minor
+     - The Nashira-RTU interface (section Flags) states the order against the B
+       handshake. Every read whose AR handshake completes at a later edge than
+       that handshake returns bit 2 set. As built,
+       every read after the accepting edge returns it set, and a read at or
+       before that edge returns the value before. A driver that reads ``FLAGS``
+       after the batch's merged write response therefore sees every refusal of
+       the batch.
+     - test=regs (reads at the edges around the accepting edge and the B
+       handshake)
+     - Not yet run.
+   * - R13-5
+     - The new flop is a spare ``SDFHx1`` of the release 1.2 layout, which is in
+       no chain and has its clock tied low. Left out of the chains it could be
+       neither loaded nor observed by scan. Joined at the end of chain 0 it would
+       follow core flops with no lockup latch, and that chain would hold 1,453
+       flops against 1,451.
+     - minor
+     - The flop is joined into chain 0 by metal next to the staged descriptor
+       flops, in the ``axi_clk`` part ahead of the lockup latch, and one flop
+       moves from the end of chain 0 into chain 1, between the two chain 1 flops
+       nearest to it, so every chain keeps 1,451 or 1,452 flops. Chain 1 then has
+       an even count and returns its input uninverted, which the shift simulation
+       takes from its trace of the chain.
+     - scan shift simulation on the final netlist (``scripts/scan_shift.sh``)
+     - Not yet run.
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

@@ -202,7 +202,8 @@ Responses
 
 An access to an address outside the map completes with SLVERR, and a read of it
 returns 0. A write to a read-only register is ignored and completes with OKAY. A
-push that is refused completes with SLVERR. Every other access completes with OKAY.
+push that is refused completes with SLVERR and sets ``push_refused`` (section Flags).
+Every other access completes with OKAY.
 
 Register map
 ------------
@@ -227,8 +228,8 @@ Writes honour ``s_axi_wstrb`` byte by byte, except at ``PUSH``.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00000408
-     - [7:0] ``ACC_LANES`` (8), [15:8] queue depth (4)
+     - 0x00010408
+     - [7:0] ``ACC_LANES`` (8), [15:8] queue depth (4), [23:16] ``REVISION`` (1)
    * - 0x010
      - ``DESC_CTRL``
      - RW
@@ -267,10 +268,14 @@ Writes honour ``s_axi_wstrb`` byte by byte, except at ``PUSH``.
    * - 0x02C
      - ``FLAGS``
      - RW1C
-     - 0 (core reset)
-     - [0] ``nan_seen``, [1] ``acc_saturated``
+     - 0 ([1:0] core reset, [2] AXI reset)
+     - [0] ``nan_seen``, [1] ``acc_saturated``, [2] ``push_refused``
 
 Offsets 0x008 and 0x00C, and every offset from 0x030 up, are outside the map.
+
+``REVISION`` is 1 in release 1.3. Release 1.2 has no such field and reads 0 in
+``CONFIG`` [23:16], as in every bit that it does not list, so software can tell the
+two releases apart by this field.
 
 Descriptor
 ~~~~~~~~~~
@@ -309,8 +314,8 @@ Push
 ~~~~
 
 A write to ``PUSH`` checks the staged descriptor and the queue at the edge at which
-the write is accepted. It completes with SLVERR and queues nothing when any of the
-following holds:
+the write is accepted. It completes with SLVERR, queues nothing and sets
+``push_refused`` when any of the following holds:
 
 * the queue is full, that is, four jobs are waiting, counting a push that the core
   has not yet taken in,
@@ -350,14 +355,63 @@ Status
      - 1 while the core domain's ports are held closed by its reset sequence.
    * - ``DONE``
      - Jobs completed since the last core reset, modulo 2^32.
-   * - ``FLAGS``
-     - Sticky ``nan_seen`` and ``acc_saturated``, set as the specification (section
-       Arithmetic) defines. Writing 1 to a bit with its byte strobe set clears it.
-       Writing 0 leaves it.
 
-``STATUS``, ``DONE`` and ``FLAGS`` are kept in the core domain and read through the
-crossing. A read whose AR handshake completes at a later edge than the B handshake
-of a push or a flag clear already reflects that write.
+``STATUS``, ``DONE`` and ``FLAGS`` bits 0 and 1 are kept in the core domain and read
+through the crossing. A read whose AR handshake completes at a later edge than the
+B handshake of a push or a flag clear already reflects that write.
+
+Flags
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 36 28
+
+   * - Bit
+     - Name
+     - Domain
+     - Set by
+     - Cleared by
+   * - 0
+     - ``nan_seen``
+     - core
+     - a NaN or infinity in a job's input, as the specification (section
+       Arithmetic) defines
+     - writing 1, core reset
+   * - 1
+     - ``acc_saturated``
+     - core
+     - an accumulator clamp, as the specification (section Arithmetic) defines
+     - writing 1, core reset
+   * - 2
+     - ``push_refused``
+     - AXI
+     - every write to ``PUSH`` that completes with SLVERR, whatever the cause
+     - writing 1, AXI reset
+
+Every flag is sticky. A write to ``FLAGS`` with byte strobe 0 set clears each flag
+written 1 and leaves each flag written 0. A write with strobe 0 low changes no
+flag. A core reset clears bits 0 and 1 and leaves bit 2, and an AXI reset clears
+bit 2 and leaves bits 0 and 1.
+
+``push_refused`` is kept in the AXI target and does not cross. It is set at the edge
+at which the refused ``PUSH`` write is accepted, the same edge after which
+``s_axi_bvalid`` rises with SLVERR. A write to an address outside the map also
+completes with SLVERR, but it is not a push and leaves the flag unchanged. A write
+that clears bit 2 takes effect at the edge at which it is accepted.
+
+Read data is taken at the AR handshake from the values just before that edge, so a
+change of bit 2 is seen by the first read whose AR handshake completes after the
+edge that accepts the refused push or the clear. Software should rely only on the
+order against the B handshake. Every read whose AR handshake completes at a later edge than the B
+handshake of a refused push returns bit 2 set, unless a clear has been accepted
+since. The section Concurrent requests gives the order at each edge.
+
+While the core domain is in reset no write is accepted, so ``push_refused`` is
+neither set nor cleared. A ``FLAGS`` read during a core reset returns bits 0 and 1
+as the core holds them, as in release 1.2. They keep their values until the core's
+control state is reset at edge 5 and read 0 after it. Bit 2 keeps its value through
+the core reset.
 
 Resets
 ------
@@ -389,18 +443,19 @@ released.
 
 A transfer that completes at edge 3 or earlier is complete at the port, but the
 reset that follows may discard its effect. A row taken at the ingress is lost with
-the stored rows, and a write to a ``DESC_`` register is cleared by an AXI reset.
+the stored rows. An AXI reset clears a write to a ``DESC_`` register, and it clears
+``push_refused`` even when a refusal at edge 3 has just set it.
 
 A core reset alone discards the queued and running jobs, the stored rows, results
-not yet transferred, the flags and ``DONE``. Row numbering starts again from 0 with
-the first row accepted afterwards. During the core reset the AXI target refuses
-writes by holding ``s_axi_awready`` and ``s_axi_wready`` low, and it answers reads.
-The staged descriptor is kept.
+not yet transferred, ``nan_seen``, ``acc_saturated`` and ``DONE``. Row numbering
+starts again from 0 with the first row accepted afterwards. During the core reset
+the AXI target refuses writes by holding ``s_axi_awready`` and ``s_axi_wready`` low,
+and it answers reads. The staged descriptor and ``push_refused`` are kept.
 
-An AXI reset alone clears the staged descriptor and drops any address or data held
-for a write and any response not yet taken, without a response. Queued jobs run to
-completion, rows keep moving on both streams, and the flags and ``DONE`` keep their
-values.
+An AXI reset alone clears the staged descriptor and ``push_refused`` and drops any
+address or data held for a write and any response not yet taken, without a
+response. Queued jobs run to completion, rows keep moving on both streams, and
+``nan_seen``, ``acc_saturated`` and ``DONE`` keep their values.
 
 Neither reset alone creates a push or a clear, and an AXI reset never loses a push or
 clear that was accepted.
@@ -423,7 +478,15 @@ resource, and says where the order is free.
      - The first counts as waiting, so the queue-full check is exact.
    * - Push or flag clear while the core domain is in reset
      - Not accepted. The write waits with its readies low and completes normally
-       after the core's ports have opened. Reads are answered meanwhile.
+       after the core's ports have opened. A waiting push is checked at the edge
+       at which it is then accepted, and only a refusal there sets
+       ``push_refused``. Reads are answered meanwhile.
+   * - Core reset while ``push_refused`` is set
+     - The flag stays set through the reset and after it, while ``FLAGS`` bits 0
+       and 1 are cleared at edge 5.
+   * - AXI reset while ``push_refused`` is set
+     - The flag is cleared at edge 5 and reads 0 from the first read after the
+       reset.
    * - Push or flag clear while the AXI domain is in reset
      - Not accepted. An address or data already held is dropped without a response.
    * - Push accepted before a core reset begins, up to the edge at which the write
@@ -431,13 +494,29 @@ resource, and says where the order is free.
      - Discarded by the core reset with every other queued job, although it
        completed with OKAY.
    * - Push or clear accepted at the edge at which an AXI reset takes the readies low
-     - Performed. The job is queued, or the flags are cleared, exactly once.
-   * - Flag event and a write-one-to-clear of that flag in the same core cycle
+     - Performed. The job is queued, or the flags are cleared, exactly once. A
+       refusal at that edge sets ``push_refused``, and the AXI reset clears it
+       again at edge 5.
+   * - Event of ``nan_seen`` or ``acc_saturated`` and a write-one-to-clear of that
+       flag in the same core cycle
      - The flag stays set.
+   * - Refused push and a write-one-to-clear of ``push_refused`` at one edge
+     - Cannot happen, because the target accepts at most one write per edge. The
+       logic gives the refusal priority, so the flag would stay set.
+   * - Refused push, then a clear of ``push_refused`` on the next write
+     - The flag is set by the push and cleared by the clear. The order of
+       acceptance decides, and a clear followed by a refused push leaves it set.
+   * - Read of ``FLAGS`` around a refused push
+     - A read whose AR handshake completes at the edge that accepts the push, or
+       earlier, returns bit 2 as before the push. A read whose AR handshake
+       completes at any later edge returns bit 2 set, and so does every read after
+       the push's B handshake.
+   * - Refused push while ``push_refused`` is already set
+     - The flag stays set. The push completes with SLVERR as usual.
    * - Read and write of one register at the same edge
      - The read returns the value before the write.
-   * - Read of ``STATUS``, ``DONE`` or ``FLAGS`` at the edge at which the core
-       changes it
+   * - Read of ``STATUS``, ``DONE`` or ``FLAGS`` bits 0 and 1 at the edge at which
+       the core changes it
      - The value before the change.
    * - AW before W, W before AW, or both in one cycle
      - Same result. The order is free.
@@ -464,9 +543,11 @@ resource, and says where the order is free.
    * - Row accepted on ``in_data`` at edge 3 of a core reset or earlier
      - Transferred, then discarded by the reset with the other stored rows.
    * - AXI access in the first cycle after ``axi_rst_n`` is released
-     - Held off until edge 5, then handled normally. The staged registers read 0.
+     - Held off until edge 5, then handled normally. The staged registers and
+       ``push_refused`` read 0.
    * - AXI write in the first cycle after ``rst_n`` is released
      - Held off until the write readies rise, at the first ``axi_clk`` edge after
        the core-in-reset level has fallen, then handled normally.
    * - AXI read in the first cycle after ``rst_n`` is released
-     - Answered. ``DONE``, ``FLAGS``, busy and queue level read 0.
+     - Answered. ``DONE``, ``FLAGS`` bits 0 and 1, busy and queue level read 0.
+       ``FLAGS`` bit 2 keeps the value that it had before the reset.

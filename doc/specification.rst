@@ -103,11 +103,12 @@ order in which a row meets them.
        reads, row release.
    * - Status
      - ``rtu_status``
-     - Core side of the register crossing, sticky flags, ``DONE`` and the count of
-       pending jobs.
+     - Core side of the register crossing, the sticky flags ``nan_seen`` and
+       ``acc_saturated``, ``DONE`` and the count of pending jobs.
    * - AXI target
      - ``rtu_csr``
-     - Registers on ``axi_clk``, descriptor staging and the push.
+     - Registers on ``axi_clk``, descriptor staging, the push and the sticky flag
+       ``push_refused``.
    * - Wrappers
      - ``rtu_clock_gate``, ``rtu_sync``, ``rtu_reset``
      - Clock gate around ``ICGx1_ASAP7_75t_L``, two-flop synchronizer, per-domain
@@ -209,7 +210,8 @@ a small counter of advancing cycles keeps the block pair of one lane pair at lea
 four cycles after the previous pair's. Blocks of two or four cycles (S = 2 and 4)
 keep that spacing by themselves. The AXI target holds the staged descriptor on
 ``axi_clk`` and passes pushes and flag clears to the core as toggles. Status comes
-back as levels.
+back as levels. The AXI target also keeps the sticky flag ``push_refused``, which
+every refused push sets, beside the staged descriptor (section Revisions).
 
 Bank mapping and block reads
 ----------------------------
@@ -542,9 +544,9 @@ overflows or underflows.
 Flags
 ~~~~~
 
-``nan_seen`` and ``acc_saturated`` are sticky and are set by the events above on
-the job's own rows. Rows that read as +0 cause no event, and ``TRANSPOSE`` sets no
-flag. A flag that is set and cleared in the same core cycle stays set. The events of
+``nan_seen`` and ``acc_saturated`` are sticky core-domain flags and are set by the
+events above on the job's own rows. Rows that read as +0 cause no event, and
+``TRANSPOSE`` sets no flag. A flag that is set and cleared in the same core cycle stays set. The events of
 a job reach the flags before its last output row is transferred.
 
 Flow control
@@ -669,18 +671,19 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset discards the queued and running jobs, the stored rows, the results in
-flight, the sticky flags, ``DONE`` and the pending-job count. Row numbering starts
-again from 0. While the core domain is in reset, ``in_ready`` and ``out_valid`` are
-low, and the AXI target accepts no write but still answers reads, with ``STATUS``
-showing the core in reset. Staged descriptor registers are kept.
+flight, ``nan_seen``, ``acc_saturated``, ``DONE`` and the pending-job count. Row
+numbering starts again from 0. While the core domain is in reset, ``in_ready`` and
+``out_valid`` are low, and the AXI target accepts no write but still answers reads,
+with ``STATUS`` showing the core in reset. The staged descriptor registers and
+``push_refused`` are kept.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-An AXI reset holds the AXI readies low and clears the staged descriptor, any held
-address or write data, any pending response and the AXI side of both toggles. Jobs
-already queued run to completion and their rows keep flowing, and the flags and
-``DONE`` keep their values.
+An AXI reset holds the AXI readies low and clears the staged descriptor,
+``push_refused``, any held address or write data, any pending response and the AXI
+side of both toggles. Jobs already queued run to completion and their rows keep
+flowing, and ``nan_seen``, ``acc_saturated`` and ``DONE`` keep their values.
 
 Crossings
 ~~~~~~~~~
@@ -695,7 +698,8 @@ Crossings
      - push toggle with the staged descriptor, clear toggle with its two-bit mask
      - toggle, with the fields read by the core when it acts on the toggle
    * - Core to AXI
-     - queue level, received push toggle, busy, ``DONE``, flags, core in reset
+     - queue level, received push toggle, busy, ``DONE``, ``nan_seen`` and
+       ``acc_saturated``, core in reset
      - levels
 
 A toggle flips at the ``axi_clk`` edge at which the write that causes it is
@@ -721,9 +725,9 @@ Scan
 Full scan uses eight chains of equal length, about 1,450 flops each. Every flop
 except the synchronizer flops of ``rtu_sync`` is replaced by an SDFH cell. These
 cells output through QN, so the shifted data is inverted at every flop of a chain,
-and the shift simulation accounts for that. The 121 AXI-domain flops fill the start
-of one chain, which continues into core-domain flops through a ``DLLx1`` lockup
-latch. Chains are stitched after global placement, clock gate by clock gate. The
+and the shift simulation accounts for that. The 121 AXI-domain flops (122 in
+release 1.3) fill the start of one chain, which continues into core-domain flops
+through a ``DLLx1`` lockup latch. Chains are stitched after global placement, clock gate by clock gate. The
 flops of one gate follow each other along a short path, and the gates follow each
 other along a serpentine of their centres. A shift link then joins flops of two
 different gated subtrees only where one gate's flops end (about 225 links), and the
@@ -990,8 +994,9 @@ stays off the clock tree and draws no clock power.
 A fix that uses a spare gate disconnects its inputs from the tie net and wires it
 in. A fix that uses the spare flop must also move its ``CLK`` from the tie net to
 the nearest leaf net of the ``clk`` tree, tie ``SE`` low or join it to ``scan_en``,
-and then check the hold of its ``D`` input and the load of that leaf net. The flop is
-not in a scan chain. The hand-off views list every spare cell with its location.
+and then check the hold of its ``D`` input and the load of that leaf net. The spare
+flops are in no scan chain, except the one that release 1.3 uses (section
+Revisions). The hand-off views list every spare cell with its location.
 
 Power grid and IR drop
 ----------------------
@@ -1237,6 +1242,51 @@ Resets carry a ``set_max_delay`` of one core period to the first synchronizer fl
 with hold not checked, because the input is asynchronous and is synchronized in its
 domain. There is no multicycle path. In the ``shift`` mode both clocks have a 10 ns
 period and every port has 4.0 ns of it.
+
+Revisions
+---------
+
+The revision of the block is read in ``CONFIG`` [23:16] (``REVISION``). Release 1.3
+is revision 1, a change of release 1.2 made in metal alone on the release 1.2
+layout. Release 1.2 does not list these bits and reads 0 there, so it counts as
+revision 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Release
+     - ``CONFIG`` [23:16]
+     - Layout
+     - Register map
+   * - 1.2
+     - 0
+     - its own
+     - ``FLAGS`` holds ``nan_seen`` and ``acc_saturated``
+   * - 1.3
+     - 1
+     - release 1.2, changed in metal alone
+     - ``FLAGS`` [2] ``push_refused`` and ``CONFIG`` [23:16] ``REVISION`` added
+
+The chip's driver posts pushes through a bridge that merges write responses, so it
+cannot see the SLVERR of each push. It reads ``FLAGS`` once for each batch of pushes
+instead, and ``push_refused`` tells it whether any push of the batch was refused,
+whatever the cause. The flag lives in the AXI domain, so an AXI reset clears it, a
+core reset leaves it, and it needs no crossing. Bits 0 and 1 of ``FLAGS`` keep their
+meaning and their domain. The Nashira-RTU interface document (sections Flags and
+Concurrent requests) gives the rules for setting, clearing and reading the flag.
+
+The flag is one flop in ``rtu_csr``, clocked by ``axi_clk`` behind the clock gate of
+the staged descriptor registers, so it can change only at an edge that accepts a
+write or during the AXI reset. ``REVISION`` is a constant. The change is made with
+the spare cells of the release 1.2 layout (section Spare cells). The flop is a spare
+``SDFHx1`` whose clock pin moves from the tie net to the gated clock of the staged
+descriptor registers. It is joined into scan chain 0 next to the staged descriptor
+flops, ahead of the lockup latch, and one flop moves from the end of chain 0 into
+chain 1, between the two chain 1 flops nearest to it, which keeps every chain within
+one flop of the others. The changed nets are routed again on M2 to M4 while every
+other net is held as it is, so the base layers and M5 to M9 with their vias stay as
+in release 1.2.
 
 Risks
 -----
