@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
-load_design 9_grid.odb
+load_design [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "9_grid.odb"}]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 connect_supplies

@@ -5,12 +5,44 @@ read_db $build/7_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
+set used 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_(\d+)_(\d+)_(\w+)$} $name -> column row kind]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+
+  # a spare, or a gate that a fix freed, has every input on a cluster's tie
+  # net and drives nothing
+  set inputs 0
+  set tied 0
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        set driving 1
+      }
+    } elseif {$net ne "NULL"} {
+      incr inputs
+      if {[regexp {^spare_\d+_\d+_low$} [$net getName]]} {
+        incr tied
+      }
+    }
+  }
+  if {[regexp {^spare_(\d+)_(\d+)_(\w+)$} $name -> column row kind]} {
+    if {$kind ne "tie" && ($driving || $tied < $inputs)} {
+      incr used
+      continue
+    }
+  } elseif {!$driving && $inputs && $tied == $inputs} {
+    set kind freed
+  } else {
+    continue
+  }
   lassign [$inst getLocation] x y
   set status [expr {[$inst isDoNotTouch] ? "dont_touch" : "free"}]
-  lappend rows [list $name $kind [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $status]
+  lappend rows [list $name $kind [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $status]
 }
 if {![llength $rows]} {
   error "no spare cell in $build/7_final.odb"
@@ -24,7 +56,7 @@ foreach entry [lsort -index 0 $rows] {
   puts $channel [format "%-26s %-11s %-22s %9.3f %9.3f %-6s %s" $name $kind $master $x $y $orient $status]
 }
 close $channel
-puts "spare list: [llength $rows] cells in $build/views/nashira_rtu.spares"
+puts "spare list: [llength $rows] cells in $build/views/nashira_rtu.spares, $used spares in use left out"
 
 # reach of the clusters over each unit
 set clusters [dict create]

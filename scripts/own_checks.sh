@@ -4,6 +4,8 @@ cd "$(dirname "$0")/.."
 
 build=build/nashira_rtu
 final=$build/7_final.odb
+# the release 1.2 layout under the fix gives the starting placement
+base=${BASE_BUILD:-build/base/build/nashira_rtu}
 logs=$build/own
 mkdir -p $logs
 names=()
@@ -18,14 +20,14 @@ start() {
   jobs+=($!)
 }
 
-start floorplan env DATABASE=$final START_DATABASE=$build/4_scan.odb REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl
+start floorplan env DATABASE=$final START_DATABASE=$base/4_scan.odb REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl
 start slvt env DATABASE=$final openroad -no_init -exit scripts/check_slvt.tcl
 start paths env DATABASE=$final SPEF=$build/7_final_slow.spef openroad -no_init -exit scripts/report_paths.tcl
 start channel python3 scripts/channel_crossing.py $build/7_final.def
 start reset_x scripts/sim_reset_x.sh
 start scan_shift scripts/scan_shift.sh
 start idle_ratio env DATABASE=$final SPEF=$build/7_final_slow.spef scripts/idle_ratio.sh
-start faults scripts/run_faults.sh
+start faults env DATABASE=$base/6_place.odb scripts/run_faults.sh
 
 passed=0
 failed=0
