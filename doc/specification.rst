@@ -1285,8 +1285,9 @@ descriptor registers. It is joined into scan chain 0 next to the staged descript
 flops, ahead of the lockup latch, and one flop moves from the end of chain 0 into
 chain 1, between the two chain 1 flops nearest to it, which keeps every chain within
 one flop of the others. The changed nets are routed again on M2 to M4 while every
-other net is held as it is, so the base layers and M5 to M9 with their vias stay as
-in release 1.2.
+other net is held as it is, and a last router pass over the whole layout mends the
+spacing that the held wiring hid from the router. The base layers, M7 and the chip
+grid on M8 and M9, with their vias, stay as in release 1.2.
 
 Risks
 -----
