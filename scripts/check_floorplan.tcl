@@ -430,7 +430,8 @@ proc check {} {
   if {![llength $sync_prefixes]} {
     fail "no rtu_sync instance in the database hierarchy"
   }
-  # spare flops wait unconnected for a metal-only fix
+  # spare flops wait on their cluster's tie net for a metal-only fix, and one
+  # that a fix has wired up holds state and must be in a chain
   set flops {}
   set spare_flops 0
   foreach inst [$block getInsts] {
@@ -438,8 +439,17 @@ proc check {} {
     if {[$master isBlock]} continue
     if {![regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} continue
     if {[regexp {^spare_\d+_\d+_flop$} [$inst getName]]} {
-      incr spare_flops
-      continue
+      set unused 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL" && ![regexp {^spare_\d+_\d+_low$} [$net getName]]} {
+          set unused 0
+        }
+      }
+      if {$unused} {
+        incr spare_flops
+        continue
+      }
     }
     dict set flops $inst 0
   }

@@ -92,6 +92,9 @@ run_window() {
   name=$1
   timeout $limit "$out/obj/sim" +test=workload +dump_file=$out/$name.vcd +dump_from_ns=$2 +dump_to_ns=$3 > "$out/$name.sim.log" 2>&1 &&
   grep -q "^DUMP to" "$out/$name.sim.log" &&
+  # the power tool takes the identifier after a real value for a time stamp
+  # (stoll), so the bench's real variables leave the dump
+  sed -i -e '/\$var real /d' -e '/^r/d' "$out/$name.vcd" &&
   DATABASE=$database VCD=$out/$name.vcd SCOPE=idle_ratio_top/bench/dut SPEF=$spef \
     timeout $limit openroad -no_init -no_splash -exit -threads 2 scripts/idle_ratio.tcl > "$out/$name.power.log" 2>&1
 }
