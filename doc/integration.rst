@@ -39,18 +39,18 @@ gate and the read clock one stage above.
      - FF max
    * - ``clk``, 11,490 registers
      - 346.8
-     - 294.2
+     - 294.3
      - 398.5
      - 202.9
      - 175.5
      - 236.8
-   * - ``axi_clk``, 123 registers
-     - 395.5
-     - 388.5
-     - 398.0
-     - 230.4
+   * - ``axi_clk``, 124 registers
+     - 395.6
+     - 388.6
+     - 398.2
+     - 230.5
      - 226.1
-     - 232.1
+     - 232.2
    * - Register files, ``wclk`` (8, estimate)
      - 241.4
      - 209.3
@@ -59,19 +59,21 @@ gate and the read clock one stage above.
      - 120.0
      - 171.6
    * - Register files, ``rclk`` (8, estimate)
-     - 292.0
+     - 292.1
      - 264.7
      - 322.2
      - 170.6
-     - 153.1
+     - 153.2
      - 187.0
 
 The ``axi_clk`` tree ends about 49 ps later than the ``clk`` tree at SS and
 28 ps later at FF. The crossings meet hold with that difference. Beyond the
 8 ps of hold uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin
-at most 13.5 ps after ``clk`` and at most 33.7 ps before it at FF (42.6
-and 73.1 ps at SS), which are the hold slacks of the crossings in each
-direction (release 1.2, read back from the views by ``scripts/read_views.sh``).
+at most 13.5 ps after ``clk`` and at most 27.3 ps before it at FF (42.5
+and 73.9 ps at SS), which are the hold slacks of the crossings in each
+direction (release 1.3, read back from the views by ``scripts/read_views.sh``).
+Release 1.2 allowed 33.7 ps before ``clk`` at FF; the shift link from the
+lockup latch into a core flop now sets that figure.
 
 In scan shift both clocks run at 100 MHz from the same source.
 
@@ -96,15 +98,15 @@ in mid-traffic, and what the ports do then is given in the Nashira-RTU interface
    * - ``rst_n``
      - ``in_ready`` and ``out_valid`` low after the third ``clk`` edge, and
        ``in_ready`` high again after the fifth edge after release. Queued and
-       running jobs, stored rows, results not yet sent, the flags and ``DONE`` are
-       discarded.
+       running jobs, stored rows, results not yet sent, ``nan_seen``,
+       ``acc_saturated`` and ``DONE`` are discarded.
      - The AXI target answers reads and holds ``s_axi_awready`` and
        ``s_axi_wready`` low until the core is out of reset. The staged descriptor
-       is kept.
+       and ``push_refused`` are kept.
    * - ``axi_rst_n``
      - Every AXI ready low after the third ``axi_clk`` edge, high again after the
-       fifth edge after release. The staged descriptor, a held address or data and
-       an untaken response are dropped.
+       fifth edge after release. The staged descriptor, ``push_refused``, a held
+       address or data and an untaken response are dropped.
      - Rows keep moving on both streams, and queued jobs run to completion.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -340,36 +342,36 @@ section Power figures.
    :widths: 50 25 25
 
    * - Part
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Standard cells at full load
-     - 25.46 mW
+     - 25.09 mW
      - 25.09 mW
    * - Register files by their typical model at full load, eight macros
-     - 29.19 mW
+     - 29.20 mW
      - 29.20 mW
    * - Added share, 8 x 1.5 mW
      - 12.00 mW
      - 12.00 mW
    * - Block power at full load, as signed off
-     - 66.65 mW
+     - 66.29 mW
      - 66.29 mW
    * - Each register file in the IR-drop analysis
      - 5.15 mW
      - 5.15 mW
    * - Standard cells at idle
-     - 1.23 mW
+     - 1.21 mW
      - 1.21 mW
    * - Register files by their typical model at idle, eight macros
      - 1.03 mW
      - 1.03 mW
    * - Spare cells, leakage at idle
-     - none
+     - 0.0002 mW
      - 0.0002 mW
 
 The full-load figures are those of sign-off. The idle figures come from the
 project's idle-power script on the same database, with the clock running and no
-traffic (Nashira-RTU run records, release 1.2 run). In release 1.0 the register
+traffic (Nashira-RTU run records, release 1.3 run). In release 1.0 the register
 files drew nearly as much at idle as at full load, because their model puts almost
 all of its power on the two clock pins, which toggled in every cycle. From release
 1.1 each bank's ``wclk`` and ``rclk`` come from clock gates enabled only in cycles
@@ -380,13 +382,15 @@ Scan
 ----
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``scan_en`` high at 100 MHz. ``scan_en`` also opens every clock gate. Chain 0
-holds 1,452 flops and chains 1 to 7 hold 1,451. Chain 0 starts with the 121 AXI-domain
+``scan_en`` high at 100 MHz. ``scan_en`` also opens every clock gate. Chains 0 and 1
+hold 1,452 flops and chains 2 to 7 hold 1,451. Chain 0 starts with the 122 AXI-domain
 flops and continues into the core domain through one lockup latch
 (``DLLx1_ASAP7_75t_L``, clocked by ``axi_clk`` and open while it is low), so the chip
 needs no lockup latch between the chains. The chain flops are SDFH cells, which
-invert through QN, so chains 1 to 7, with an odd count, return their input
-inverted. The reset synchronizer flops and the spare flops are in no chain.
+invert through QN, so chains 2 to 7, with an odd count, return their input
+inverted, and chains 0 and 1 return it as it went in. The reset synchronizer flops
+and the unused spare flops are in no chain. Release 1.2 had 121 AXI-domain flops,
+1,451 flops in chain 1, and chain 1 inverted (section Revision 1.3).
 
 The chains see no register file: each macro is a black box to scan. A stuck-at
 fault on the enable or the output of the 16 clock gates in front of the macros'
@@ -446,16 +450,71 @@ the models with the block's own timing.
 Spare cells
 -----------
 
-The block carries 1,386 spare cells in 99 clusters on a grid of about 15 um over the
+The block was laid out with 1,386 spare cells in 99 clusters on a grid of about 15 um over the
 whole core, so that a logic fix after tape-out can be made in metal alone (the
 Nashira-RTU specification, section Spare cells, gives the mix of each cluster). The
 spares are RVT. Every spare input is tied low by the cluster's ``TIELOx1``, and the
 spare outputs are unconnected. The gates and tie cells are ``dont_touch``, the flops
 are not, and a spare flop's clock pin is tied low, so no spare is on a clock tree.
-``nashira_rtu.spares`` lists each spare cell with its kind, cell, location and
-orientation. A fix that uses a spare flop must move its clock pin to a leaf net of
-the ``clk`` tree and check hold there, and the block's views must then be written
-again.
+``nashira_rtu.spares`` lists each spare cell that is still free with its kind, cell,
+location and orientation, and the gates that a fix left without load, which are
+tied like spares (kind ``freed``). A fix that uses a spare flop must move its clock
+pin to a leaf net of its clock's tree and check hold there, and the block's views
+must then be written again. Release 1.3 used 14 spares and freed one gate, so
+1,372 spares and that gate are listed (section Revision 1.3).
+
+Revision 1.3
+------------
+
+Release 1.3 changes the AXI4-Lite target's register map in metal alone, on the
+release 1.2 layout. ``FLAGS`` bit 2, ``push_refused``, is a sticky flag in the AXI
+domain that every push answered with SLVERR sets and that a write of 1 with byte
+strobe 0 clears, and ``CONFIG`` [23:16], ``REVISION``, reads 1 (the Nashira-RTU
+interface, sections Register map and Flags). Release 1.2 reads 0 in ``CONFIG``
+[23:16], so software tells the two apart by reading ``CONFIG`` once after reset
+and taking bits [23:16] as the revision. A driver that posts pushes through a
+bridge that merges write responses reads ``FLAGS`` after the batch's merged
+response and clears bit 2 by writing 4 to ``FLAGS`` with byte strobe 0 set.
+
+The cells, their places, the fill, the pins, the outline and the ports are those of
+release 1.2, and so are the base layers, M7, the chip grid on M8 and M9 and the vias
+V6 to V8. The fix changes M1 to M6 and the vias V1 to V5, as the sign-off check of
+frozen layers shows. The block's LEF and pin order are those of release 1.2 byte for
+byte.
+
+The fix uses 14 spare cells of the four clusters under the AXI target
+(``spare_03_00``, ``spare_04_00``, ``spare_06_00`` and ``spare_07_00``). The
+spare flop holds ``push_refused``. Its clock pin is on the gated ``axi_clk`` leaf of
+the staged descriptor registers, and it sits in scan chain 0 after
+``u_csr/desc_point[1]``. The gates form its next state and the new terms of read
+data bits 2 and 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Used
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``aoi21``, ``oai21``, ``oai22``, ``mux2``
+     - ``AOI21x1``, ``OAI21x1``, ``OAI22x1``, ``AO22x1`` (``_ASAP7_75t_R``)
+     - 1 each
+
+One gate of the old read-data logic (``u_csr/_0660_``, ``AND3x1_ASAP7_75t_R``) is
+left without load. Its inputs are tied to its cluster's tie net, and it is listed
+in ``nashira_rtu.spares`` as ``freed``. The other 1,372 spares are left, in every
+cluster.
 
 What sign-off leaves out
 ------------------------
@@ -474,9 +533,10 @@ The block passes the project's sign-off, whose checks state what they leave out:
 Release figures
 ---------------
 
-The figures below, and those above, come from the release 1.2 run: the block
-rebuilt in a fresh clone from an empty build folder at one commit and signed off
-with SIGNOFF PASS (Nashira-RTU run records, release 1.2 run).
+The figures below, and those above, come from the release 1.3 run: the release 1.2
+layout rebuilt from its own commit and the fix made on it, in a fresh clone from an
+empty build folder at one commit, and signed off with SIGNOFF PASS (Nashira-RTU run
+records, release 1.3 run).
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +546,7 @@ with SIGNOFF PASS (Nashira-RTU run records, release 1.2 run).
    * - Idle standard-cell power over full load, TT
      - 4.82%
    * - Worst setup slack of the accumulator loop, SS
-     - +315.7 ps
+     - +315.6 ps
    * - Worst setup slack of the stall path, SS
      - +413.3 ps
    * - SLVT share of the cells
@@ -494,6 +554,6 @@ with SIGNOFF PASS (Nashira-RTU run records, release 1.2 run).
    * - Static IR drop, VDD and VSS (estimate)
      - 1.20% (8.4 mV) and 2.04% (14.2 mV)
    * - Placed standard cells, against about 80,000 planned
-     - 74,832, 1,386 of them spares
+     - 74,832, 1,386 of them laid out as spares, 14 of those in use
    * - Hold buffers
      - 1,609

@@ -228,3 +228,43 @@ parasitics.
      - 0
      - 13,205
      - 13_release_1_2
+   * - release 1.3 fix on the release 1.2 database, first complete route
+     - trial, before 114db62
+     - fix routed, frozen and routing checks
+     - +68.2
+     - 0
+     - +8.0 (fast)
+     - 
+     - frozen: 23 changes on M5 and V4
+     - 13,205
+     - 14_release_1_3
+   * - release 1.3 fix, every other net held
+     - trial, before 114db62
+     - fix routed, frozen and routing checks
+     - +68.2
+     - 0
+     - +8.0 (fast)
+     - 
+     - routing: 12 corner-spacing faults
+     - 13,205
+     - 14_release_1_3
+   * - release 1.3 fix with the mend pass
+     - trial, before 8a47676
+     - fix routed, frozen and routing checks
+     - 
+     - 
+     - 
+     - 
+     - routing 0; frozen: M5, M6, V4, V5 changed on two nets
+     - 13,205
+     - 14_release_1_3
+   * - release 1.3 run, clean rebuild at one commit
+     - 5d4939a (release check at the record commit)
+     - sign-off, own scripts, release check and 13 DRC draws
+     - +68.9 (sign-off)
+     - 0
+     - +8.0 (fast, sign-off)
+     - 
+     - 0
+     - 13,205
+     - 14_release_1_3

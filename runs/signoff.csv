@@ -12,11 +12,11 @@ nashira_rtu,core_area_um2,23024.4
 nashira_rtu,die_area_um2,24367.4
 nashira_rtu,excepted_endpoints,8
 nashira_rtu,exceptions,10
-nashira_rtu,hold_slack_ns,0.008072
+nashira_rtu,hold_slack_ns,0.007954
 nashira_rtu,max_delays_ns,11.176
 nashira_rtu,period_ns,1.176
-nashira_rtu,power_mw,66.2917
-nashira_rtu,setup_slack_ns,0.068266
-nashira_rtu,synth_cells,70171
-nashira_rtu,timed_endpoints,49322
-nashira_rtu,wire_length_um,466202
+nashira_rtu,power_mw,66.2915
+nashira_rtu,setup_slack_ns,0.068894
+nashira_rtu,synth_cells,70185
+nashira_rtu,timed_endpoints,49326
+nashira_rtu,wire_length_um,466756
