@@ -12,7 +12,7 @@ register files' clocks (release 1.1), held on the requirements and the changed p
 of the plan alone; the cases that it worked through and found sound are listed
 after the table. Rows R13-1 to R13-5 cover the register-map change of release 1.3
 (specification, section Revisions), made in metal alone on the release 1.2 layout.
-Their runs are planned and have no result yet. ``REVISION`` is a constant and needs
+``REVISION`` is a constant and needs
 no row of its own, and test=regs reads it. Bench runs are named by
 their test argument, and flow items by the check or the record in ``runs/`` that
 covers them. A bench result of "passes" means that the run passes in the bench check
@@ -314,7 +314,7 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        it. Bits 0 and 1 keep their core domain.
      - test=regs (each refusal cause, core reset leaves the flag, AXI reset
        clears it), model tests of ``Registers``
-     - Not yet run.
+     - Passes on the RTL and in gate simulation of the fixed netlist (``runs/14_release_1_3.rst``).
    * - R13-2
      - A refused push and a write of 1 to ``FLAGS`` bit 2 at one edge. If the
        clear won, the refusal would be lost.
@@ -324,7 +324,7 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        as the core does for a flag event against a clear.
      - test=regs (a refused push and a clear on back-to-back writes, in both
        orders), model test of ``push_refused_next``
-     - Not yet run.
+     - Passes on the RTL and in gate simulation of the fixed netlist (``runs/14_release_1_3.rst``).
    * - R13-3
      - A core reset while ``push_refused`` is set, with a push held in the write
        channel. A read of ``FLAGS`` during the reset returns bits 0 and 1 from a
@@ -337,7 +337,7 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        ``FLAGS`` read returns during and after a core reset.
      - test=regs (core reset with the flag set), test=core_reset (access in
        the first cycle after the reset)
-     - Not yet run.
+     - Passes on the RTL and in gate simulation of the fixed netlist (``runs/14_release_1_3.rst``).
    * - R13-4
      - A ``FLAGS`` read whose AR handshake completes at the edge that accepts a
        refused push returns bit 2 clear, because read data is taken from the
@@ -353,7 +353,7 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        the batch.
      - test=regs (reads at the edges around the accepting edge and the B
        handshake)
-     - Not yet run.
+     - Passes on the RTL and in gate simulation of the fixed netlist (``runs/14_release_1_3.rst``).
    * - R13-5
      - The new flop is a spare ``SDFHx1`` of the release 1.2 layout, which is in
        no chain and has its clock tied low. Left out of the chains it could be
@@ -368,7 +368,7 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        an even count and returns its input uninverted, which the shift simulation
        takes from its trace of the chain.
      - scan shift simulation on the final netlist (``scripts/scan_shift.sh``)
-     - Not yet run.
+     - The shift simulation passes through all eight chains on the fixed netlist, chains 0 and 1 of 1,452 flops (``runs/14_release_1_3.rst``).
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

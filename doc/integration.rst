@@ -546,7 +546,7 @@ records, release 1.3 run).
    * - Idle standard-cell power over full load, TT
      - 4.82%
    * - Worst setup slack of the accumulator loop, SS
-     - +315.6 ps
+     - +315.5 ps
    * - Worst setup slack of the stall path, SS
      - +413.3 ps
    * - SLVT share of the cells
