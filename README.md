@@ -43,7 +43,7 @@ together cover every one of the die's 252 windows (runs/14).
 | 1.0 | ae6e84c | the first signed-off block |
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
-| 1.3 | tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
+| 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
 
 A fresh clone shows no tags, so the commit is the reference. Release 1.2 stays
 buildable from its commit (`git checkout 9a9ee6c` and `make signoff`), and
