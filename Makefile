@@ -2,7 +2,8 @@ DESIGN := nashira_rtu
 THREADS ?= 8
 
 BUILD ?= build/$(DESIGN)
-RTL ?= $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+RTL ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -89,7 +90,7 @@ CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_TECH := $(BUILD)/tmp/klayout.lyt
 
-.PHONY: cts groute route eco grid final views image base fix
+.PHONY: cts groute route eco grid final views image
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place flow/cts.tcl $(REPORT) $(COMMON),$(BUILD)/7_cts.odb,$(OPENROAD_PNR) flow/cts.tcl)
@@ -111,7 +112,7 @@ grid: eco
 	$(call stage,grid,$(STAMPS)/eco flow/top_grid.tcl,$(BUILD)/9_grid.odb,BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit flow/top_grid.tcl)
 
 # the register file has no layout, so the stream leaves its cell empty
-GDS_RUN = FINAL_FROM=9_fix.odb $(OPENROAD_PNR) flow/final.tcl && \
+GDS_RUN = FINAL_FROM=$(FINAL_FROM) $(OPENROAD_PNR) flow/final.tcl && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(LAYOUT_TECH) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -121,8 +122,17 @@ GDS_RUN = FINAL_FROM=9_fix.odb $(OPENROAD_PNR) flow/final.tcl && \
 		-rd out_file=$(BUILD)/7_final.gds -rd tech_file=$(LAYOUT_TECH) -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py
 
-final: fix
-	$(call stage,final,$(STAMPS)/fix flow/final.tcl $(REPORT) $(COMMON),$(BUILD)/7_final.gds,$(GDS_RUN))
+# the frozen design ends on the chip grid; revision 1 ends on its metal-only
+# change, built by eco/rev1/rev1.mk in a tree of its own
+ifeq ($(REVISION),rev1)
+FINAL_STAGE := fix
+else
+FINAL_STAGE := grid
+endif
+FINAL_FROM := 9_$(FINAL_STAGE).odb
+
+final: $(FINAL_STAGE)
+	$(call stage,final,$(STAMPS)/$(FINAL_STAGE) flow/final.tcl $(REPORT) $(COMMON),$(BUILD)/7_final.gds,$(GDS_RUN))
 
 # hand-off constraints one mode a session, then timing models one corner a
 # session, each moved in two passes to the block's own port timing
@@ -148,35 +158,12 @@ IMAGE_RUN = $(PYTHON_EXE) flow/layout_image.py $(BUILD)/7_final.def $(BUILD)/rep
 image: final
 	$(call stage,image,$(STAMPS)/final flow/layout_image.py,$(BUILD)/reports/layout.png,$(IMAGE_RUN))
 
-# release 1.2 layout, the base of the metal-only fix of release 1.3, built
-# from its own commit in a tree of its own
-BASE_COMMIT := 9a9ee6cbf7bd37a83adfe8d35b3b1e137ab6e59f
-BASE_TREE := build/base
-BASE_BUILD := $(BASE_TREE)/build/$(DESIGN)
-BASE_RUN = rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
-	$(MAKE) --no-print-directory -C $(BASE_TREE) final MAKEFLAGS= \
-		BUILD=build/$(DESIGN) THREADS=$(THREADS) PNR_THREADS=$(PNR_THREADS)
+include eco/rev1/rev1.mk
 
-base:
-	$(call stage,base,,$(BASE_BUILD)/7_final.odb,$(BASE_RUN),$(BASE_COMMIT))
-
-# release 1.3: the metal-only fix, patched from the new netlist onto the spare
-# cells of the base layout and routed again net by net
-FIX_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-FIX_RUN = BASE_DIR=$(abspath $(BASE_BUILD)) $(OPENROAD_PNR) flow/fix_netlists.tcl && \
-	python3 flow/fix_patch.py --base $(BASE_BUILD)/7_final.v --new $(BUILD)/fix/synth_flat.v \
-		--places $(BUILD)/fix/base_places.tsv --liberty $(FIX_LIBS) --out $(BUILD)/fix && \
-	BASE_DIR=$(abspath $(BASE_BUILD)) $(OPENROAD_PNR) flow/fix_apply.tcl && \
-	BUILD_DIR=$(BUILD) THREADS=$(PNR_THREADS) openroad -python -no_init -no_splash -exit -threads $(PNR_THREADS) flow/fix_route.py && \
-	$(OPENROAD_PNR) flow/fix_mend.tcl
-
-fix: synth base
-	$(call stage,fix,$(STAMPS)/synth $(STAMPS)/base flow/fix_netlists.tcl flow/fix_patch.py flow/fix_apply.tcl flow/fix_route.py flow/fix_mend.tcl $(REPORT) $(COMMON),$(BUILD)/9_fix.odb,$(FIX_RUN))
-
-# the full sign-off: the command's checks, then the project's own scripts
-# SIGNOFF_ARGS passes options such as --record to the command
-signoff: views image
+# the full sign-off of both designs: the command's checks on each, then the
+# project's own scripts on each database
+signoff: final rev1-views rev1-image
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN)_rev1.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	scripts/own_checks.sh
+	BUILD=$(REV1_BUILD) REV1_SOURCES=$(REV1_SOURCES) scripts/own_checks.sh

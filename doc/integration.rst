@@ -413,8 +413,10 @@ chip level.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database of a clean checkout into
-``build/nashira_rtu/views``. None of them is committed.
+``make rev1-views`` builds every view of revision 1 from its final database, in a
+clean checkout, into ``build/rev1/nashira_rtu/views``. ``make views`` builds the
+same views of the frozen design, release 1.2, into ``build/nashira_rtu/views``.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +517,13 @@ One gate of the old read-data logic (``u_csr/_0660_``, ``AND3x1_ASAP7_75t_R``) i
 left without load. Its inputs are tied to its cluster's tie net, and it is listed
 in ``nashira_rtu.spares`` as ``freed``. The other 1,372 spares are left, in every
 cluster.
+
+Revision 1 is kept as an ECO on the frozen design. The repository's sources build
+release 1.2 (``make final``), and ``eco/rev1/`` holds the change as patches and
+scripts that ``make rev1-views`` applies to a copy and runs on the frozen final
+database. A checkout or an export of the release commit builds both, with no
+history. Release 1.3.1 gives the layout, netlist and views of release 1.3 from
+that form.
 
 What sign-off leaves out
 ------------------------

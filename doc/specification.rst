@@ -1289,6 +1289,19 @@ other net is held as it is, and a last router pass over the whole layout mends t
 spacing that the held wiring hid from the router. The base layers, M7 and the chip
 grid on M8 and M9, with their vias, stay as in release 1.2.
 
+The repository keeps the frozen design, release 1.2, as its sources: ``rtl/``,
+``tb/``, ``tests/cases/``, ``constraints/`` and the flow through ``make final``
+build its database in ``build/nashira_rtu``, and ``signoff/nashira_rtu.toml`` is
+its sign-off configuration. Revision 1 is kept in ``eco/rev1/`` as an ECO on that
+database: patches of the RTL, the reference model, the testbench and its cases,
+which ``make`` applies to a copy in ``build/rev1/src``, and the scripts that
+patch the new netlist onto the spares, route the changed nets and mend them. Its
+final database, GDS and hand-off views are written to ``build/rev1/nashira_rtu``,
+and ``signoff/nashira_rtu_rev1.toml`` signs it off with the same limits, a
+``[frozen]`` table that starts from the frozen design's final database, and its
+own goals. Release 1.3.1 is revision 1 in this form, with the layout of release
+1.3.
+
 Risks
 -----
 

@@ -23,8 +23,7 @@ proc load_design {database} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
   }
 
-  # a path of its own, or a stage database of this build
-  read_db [expr {[file exists $database] ? $database : "$build/$database"}]
+  read_db $build/$database
   read_sdc $func_sdc
 
   source $platform/setRC.tcl

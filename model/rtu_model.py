@@ -17,25 +17,9 @@ ADDR_FLAGS = 0x02C
 
 ID_VALUE = 0x4E525455
 QUEUE_DEPTH = 4
-REVISION = 1
 
 FLAG_NAN_SEEN = 0x1
 FLAG_ACC_SATURATED = 0x2
-FLAG_PUSH_REFUSED = 0x4
-CORE_FLAGS = FLAG_NAN_SEEN | FLAG_ACC_SATURATED
-
-RESP_OKAY = 0b00
-RESP_SLVERR = 0b10
-
-# staged descriptor words and their field bits
-DESCRIPTOR_MASKS = {
-    ADDR_DESC_CTRL: 0x713,
-    ADDR_DESC_ROWS: 0xFFFF,
-    ADDR_DESC_SEGMENT: 0xFFFF,
-    ADDR_DESC_POINT: 0x7F,
-}
-
-MAPPED = (ADDR_ID, ADDR_CONFIG, *DESCRIPTOR_MASKS, ADDR_PUSH, ADDR_STATUS, ADDR_DONE, ADDR_FLAGS)
 
 LANES = 16
 LANE_MASK = 0xFFFFFFFF
@@ -366,99 +350,3 @@ def run(jobs, rows):
         per_job_rows.append(len(outputs))
         out_rows.extend(outputs)
     return Result(out_rows, flags, per_job_rows)
-
-
-def push_refused_next(flag, refused, cleared):
-    # one write per edge never brings both, but a refusal wins
-    if refused:
-        return True
-    if cleared:
-        return False
-    return flag
-
-
-def strobe_mask(strobe):
-    return sum(0xFF << (8 * byte) for byte in range(4) if strobe >> byte & 1)
-
-
-# each call is one accepted access at its own edge, so a read sees every earlier write
-class Registers:
-
-    def __init__(self, acc_lanes=8):
-        self.acc_lanes = acc_lanes
-        self.axi_reset()
-        self.core_reset()
-
-    def axi_reset(self):
-        self.descriptor = dict.fromkeys(DESCRIPTOR_MASKS, 0)
-        self.push_refused = False
-
-    def core_reset(self):
-        self.core_flags = 0
-        self.waiting = 0
-        self.pending = 0
-        self.done = 0
-
-    # core side
-    def take(self):
-        if self.waiting == 0:
-            raise ValueError("no job is waiting")
-        self.waiting -= 1
-
-    def complete(self):
-        if self.pending == self.waiting:
-            raise ValueError("no job is running")
-        self.pending -= 1
-        self.done = (self.done + 1) & 0xFFFFFFFF
-
-    def flag_events(self, events):
-        self.core_flags |= events & CORE_FLAGS
-
-    # axi side
-    def write(self, address, data, strobe=0xF):
-        word = address & 0xFFC
-        if word not in MAPPED:
-            return RESP_SLVERR
-
-        response = RESP_OKAY
-        refused = False
-        cleared = False
-        if word in DESCRIPTOR_MASKS:
-            mask = strobe_mask(strobe) & DESCRIPTOR_MASKS[word]
-            self.descriptor[word] = (self.descriptor[word] & ~mask) | (data & mask)
-        elif word == ADDR_PUSH:
-            ctrl = self.descriptor[ADDR_DESC_CTRL]
-            rows = self.descriptor[ADDR_DESC_ROWS]
-            segment = self.descriptor[ADDR_DESC_SEGMENT]
-            if descriptor_valid(ctrl, rows, segment, self.waiting):
-                self.waiting += 1
-                self.pending += 1
-            else:
-                refused = True
-                response = RESP_SLVERR
-        elif word == ADDR_FLAGS and strobe & 1:
-            self.core_flags &= ~data
-            cleared = bool(data & FLAG_PUSH_REFUSED)
-
-        self.push_refused = push_refused_next(self.push_refused, refused, cleared)
-        return response
-
-    def read(self, address):
-        word = address & 0xFFC
-        if word not in MAPPED:
-            return 0, RESP_SLVERR
-        if word == ADDR_ID:
-            return ID_VALUE, RESP_OKAY
-        if word == ADDR_CONFIG:
-            return self.acc_lanes | QUEUE_DEPTH << 8 | REVISION << 16, RESP_OKAY
-        if word in DESCRIPTOR_MASKS:
-            return self.descriptor[word], RESP_OKAY
-        if word == ADDR_STATUS:
-            busy = 1 if self.pending else 0
-            return busy | self.waiting << 4, RESP_OKAY
-        if word == ADDR_DONE:
-            return self.done, RESP_OKAY
-        if word == ADDR_FLAGS:
-            refused = FLAG_PUSH_REFUSED if self.push_refused else 0
-            return self.core_flags | refused, RESP_OKAY
-        return 0, RESP_OKAY

@@ -3,29 +3,15 @@ import struct
 import pytest
 
 from rtu_model import (
-    ADDR_CONFIG,
-    ADDR_DESC_CTRL,
-    ADDR_DESC_POINT,
-    ADDR_DESC_ROWS,
-    ADDR_DESC_SEGMENT,
-    ADDR_FLAGS,
-    ADDR_ID,
-    ADDR_PUSH,
-    ADDR_STATUS,
     FLAG_ACC_SATURATED,
     FLAG_NAN_SEEN,
-    FLAG_PUSH_REFUSED,
     OP_ACCUMULATE,
     OP_REDUCE,
     OP_TRANSPOSE,
-    RESP_OKAY,
-    RESP_SLVERR,
     Job,
-    Registers,
     acc_add,
     descriptor_valid,
     drain,
-    push_refused_next,
     run,
     to_fixed,
     tree_sum,
@@ -493,165 +479,3 @@ def test_rejected_job_consumes_nothing():
 def test_missing_input_rows_raise():
     with pytest.raises(ValueError):
         run([Job(OP_REDUCE, 0, 2)], [0])
-
-
-# registers
-
-def staged(job):
-    registers = Registers()
-    for address, word in zip((ADDR_DESC_CTRL, ADDR_DESC_ROWS, ADDR_DESC_SEGMENT, ADDR_DESC_POINT), job.words()):
-        assert registers.write(address, word) == RESP_OKAY
-    return registers
-
-
-def flags(registers):
-    value, response = registers.read(ADDR_FLAGS)
-    assert response == RESP_OKAY
-    return value
-
-
-def refused_once():
-    registers = staged(Job(3, 0, 16))
-    assert registers.write(ADDR_PUSH, 0) == RESP_SLVERR
-    assert flags(registers) == FLAG_PUSH_REFUSED
-    return registers
-
-
-def test_config_reads_revision():
-    registers = Registers()
-    assert registers.read(ADDR_ID) == (0x4E525455, RESP_OKAY)
-    assert registers.read(ADDR_CONFIG) == (0x00010408, RESP_OKAY)
-    assert (registers.read(ADDR_CONFIG)[0] >> 16) & 0xFF == 1
-
-    # read-only, so the write is ignored
-    assert registers.write(ADDR_CONFIG, 0xFFFFFFFF) == RESP_OKAY
-    assert registers.read(ADDR_CONFIG) == (0x00010408, RESP_OKAY)
-
-
-REFUSED_DESCRIPTORS = [
-    Job(3, 0, 16),
-    Job(OP_TRANSPOSE, 0, 16, stride=0),
-    Job(OP_TRANSPOSE, 0, 16, stride=5),
-    Job(OP_REDUCE, 1, 16, stride=7),
-    Job(OP_REDUCE, 0, 0),
-    Job(OP_ACCUMULATE, 0, 16, segment=0),
-]
-
-
-@pytest.mark.parametrize("job", REFUSED_DESCRIPTORS, ids=repr)
-def test_refused_descriptor_sets_push_refused(job):
-    registers = staged(job)
-    assert flags(registers) == 0
-    assert registers.write(ADDR_PUSH, 0) == RESP_SLVERR
-    assert flags(registers) == FLAG_PUSH_REFUSED
-
-    # nothing queued, descriptor kept
-    assert registers.read(ADDR_STATUS) == (0, RESP_OKAY)
-    assert registers.read(ADDR_DESC_CTRL)[0] == job.words()[0]
-
-
-def test_full_queue_sets_push_refused():
-    registers = staged(Job(OP_REDUCE, 0, 16))
-    assert registers.write(ADDR_PUSH, 0) == RESP_OKAY
-    registers.take()
-    for _ in range(4):
-        assert registers.write(ADDR_PUSH, 0) == RESP_OKAY
-    assert flags(registers) == 0
-    assert registers.read(ADDR_STATUS) == (0x41, RESP_OKAY)
-
-    assert registers.write(ADDR_PUSH, 0) == RESP_SLVERR
-    assert flags(registers) == FLAG_PUSH_REFUSED
-    assert registers.read(ADDR_STATUS) == (0x41, RESP_OKAY)
-
-    # room again, and the flag stays
-    registers.take()
-    assert registers.write(ADDR_PUSH, 0) == RESP_OKAY
-    assert flags(registers) == FLAG_PUSH_REFUSED
-
-
-def test_push_ignores_strobes():
-    registers = staged(Job(OP_ACCUMULATE, 0, 16, segment=0))
-    assert registers.write(ADDR_PUSH, 0, strobe=0) == RESP_SLVERR
-    assert flags(registers) == FLAG_PUSH_REFUSED
-
-
-def test_other_errors_leave_push_refused():
-    registers = staged(Job(OP_REDUCE, 0, 16))
-    assert registers.write(ADDR_PUSH, 0) == RESP_OKAY
-    assert registers.write(0x008, 0) == RESP_SLVERR
-    assert registers.write(0x030, 0) == RESP_SLVERR
-    assert registers.read(0x00C) == (0, RESP_SLVERR)
-    assert flags(registers) == 0
-
-
-def test_clear_with_strobe_0():
-    registers = refused_once()
-    registers.flag_events(FLAG_NAN_SEEN | FLAG_ACC_SATURATED)
-    assert flags(registers) == 0x7
-
-    assert registers.write(ADDR_FLAGS, FLAG_PUSH_REFUSED, strobe=0x1) == RESP_OKAY
-    assert flags(registers) == FLAG_NAN_SEEN | FLAG_ACC_SATURATED
-
-    # each flag clears alone
-    registers = refused_once()
-    registers.flag_events(FLAG_NAN_SEEN | FLAG_ACC_SATURATED)
-    assert registers.write(ADDR_FLAGS, FLAG_NAN_SEEN) == RESP_OKAY
-    assert flags(registers) == FLAG_ACC_SATURATED | FLAG_PUSH_REFUSED
-    assert registers.write(ADDR_FLAGS, 0x7) == RESP_OKAY
-    assert flags(registers) == 0
-
-
-def test_clear_ignored_without_strobe_0_or_bit_2():
-    registers = refused_once()
-    for strobe in (0x0, 0x2, 0x4, 0x8, 0xE):
-        assert registers.write(ADDR_FLAGS, 0xFFFFFFFF, strobe) == RESP_OKAY
-        assert flags(registers) == FLAG_PUSH_REFUSED
-
-    registers.flag_events(FLAG_NAN_SEEN | FLAG_ACC_SATURATED)
-    assert registers.write(ADDR_FLAGS, FLAG_NAN_SEEN | FLAG_ACC_SATURATED) == RESP_OKAY
-    assert flags(registers) == FLAG_PUSH_REFUSED
-    assert registers.write(ADDR_FLAGS, 0xFFFFFFFB) == RESP_OKAY
-    assert registers.write(ADDR_FLAGS, 0) == RESP_OKAY
-    assert flags(registers) == FLAG_PUSH_REFUSED
-
-
-def test_refusal_wins_over_clear():
-    assert push_refused_next(False, True, True)
-    assert push_refused_next(True, True, True)
-    assert push_refused_next(True, True, False)
-    assert not push_refused_next(True, False, True)
-    assert push_refused_next(True, False, False)
-    assert not push_refused_next(False, False, False)
-
-    # back to back, the later write decides
-    registers = refused_once()
-    assert registers.write(ADDR_FLAGS, FLAG_PUSH_REFUSED) == RESP_OKAY
-    assert flags(registers) == 0
-    assert registers.write(ADDR_PUSH, 0) == RESP_SLVERR
-    assert flags(registers) == FLAG_PUSH_REFUSED
-
-
-def test_axi_reset_clears_push_refused():
-    registers = refused_once()
-    registers.flag_events(FLAG_NAN_SEEN)
-    registers.axi_reset()
-    assert flags(registers) == FLAG_NAN_SEEN
-    for address in (ADDR_DESC_CTRL, ADDR_DESC_ROWS, ADDR_DESC_SEGMENT, ADDR_DESC_POINT):
-        assert registers.read(address) == (0, RESP_OKAY)
-
-
-def test_core_reset_keeps_push_refused():
-    registers = refused_once()
-    registers.flag_events(FLAG_NAN_SEEN | FLAG_ACC_SATURATED)
-    registers.core_reset()
-    assert flags(registers) == FLAG_PUSH_REFUSED
-    assert registers.read(ADDR_DESC_CTRL)[0] == 0x103
-    assert registers.read(ADDR_CONFIG) == (0x00010408, RESP_OKAY)
-
-
-def test_descriptor_writes_honour_strobes():
-    registers = Registers()
-    assert registers.write(ADDR_DESC_CTRL, 0xFFFFFFFF, strobe=0x1) == RESP_OKAY
-    assert registers.read(ADDR_DESC_CTRL) == (0x013, RESP_OKAY)
-    assert registers.write(ADDR_DESC_ROWS, 0x1234, strobe=0x2) == RESP_OKAY
-    assert registers.read(ADDR_DESC_ROWS) == (0x1200, RESP_OKAY)

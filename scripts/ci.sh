@@ -23,14 +23,22 @@ finish() {
   fi
 }
 
-# model tests
+# the revision 1 sources: the frozen ones with the change's patches
+make --no-print-directory rev1-sources > $logs/rev1_sources.log 2>&1
+finish rev1_sources $?
+
+# model tests of both revisions
 python3 -m pytest -q model > $logs/model.log 2>&1
 finish model $?
+python3 -m pytest -q build/rev1/src/model > $logs/rev1_model.log 2>&1
+finish rev1_model $?
 
 # bench, coverage, mutants and the four-state reset simulation need no
-# layout, so they run beside the flow
+# layout, so they run beside the flow, for the frozen design and the change
 signoff run signoff/nashira_rtu.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/ci > $logs/function.log 2>&1 &
 function_job=$!
+signoff run signoff/nashira_rtu_rev1.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/signoff/ci_rev1 > $logs/rev1_function.log 2>&1 &
+rev1_function_job=$!
 scripts/sim_reset_x.sh > $logs/reset_x.log 2>&1 &
 reset_job=$!
 
@@ -56,6 +64,9 @@ finish reset_x $?
 wait $function_job
 finish function $?
 grep -E '^(PASS|FAIL|OPEN|ERROR) |SIGNOFF|note: survivor' $logs/function.log
+wait $rev1_function_job
+finish rev1_function $?
+grep -E '^(PASS|FAIL|OPEN|ERROR) |SIGNOFF|note: survivor' $logs/rev1_function.log
 
 echo "ci: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ $failed -eq 0 ]

@@ -4,7 +4,7 @@ set database $::env(DATABASE)
 set ::env(BUILD_DIR) [file dirname $database]
 source [file dirname [info script]]/../flow/common.tcl
 
-load_design $database
+load_design [file tail $database]
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $database]_$corner.spef
 }

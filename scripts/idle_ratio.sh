@@ -17,6 +17,7 @@ if [ -z "$spef" ] && [ -f "${database%.odb}.spef" ]; then
 fi
 out=${OUT:-build/idle_ratio}
 limit=${TIME_LIMIT:-1800}
+bench=${BENCH_DIR:-tb}
 threads=${THREADS:-4}
 ratio_limit=15
 lib=${FLOW_HOME:-/nonexistent}/platforms/asap7/lib/NLDM
@@ -65,7 +66,7 @@ done
 # bench on the netlist; the run takes seconds, so the c++ is built without
 # optimisation, which saves most of the build time
 timeout $limit verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style --top-module idle_ratio_top \
-  --build-jobs $threads -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$out/obj" -o sim tb/idle_ratio_top.sv tb/nashira_rtu_tb.sv \
+  --build-jobs $threads -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$out/obj" -o sim $bench/idle_ratio_top.sv $bench/nashira_rtu_tb.sv \
   "$out/netlist.v" "$out/cells.v" "$out/clock_gates.v" models/fakeregfile_128x64.v > "$out/build.log" 2>&1
 [ $? -eq 0 ] && [ -x "$out/obj/sim" ] || fail "verilator build failed, see $out/build.log"
 

@@ -2,10 +2,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/nashira_rtu
+# the frozen design by default; the change gives its build folder and the
+# patched copy of its sources, and takes the frozen build as its start
+build=${BUILD:-build/nashira_rtu}
+sources=${REV1_SOURCES:-.}
+base=${BASE_BUILD:-build/nashira_rtu}
 final=$build/7_final.odb
-# the release 1.2 layout under the fix gives the starting placement
-base=${BASE_BUILD:-build/base/build/nashira_rtu}
 logs=$build/own
 mkdir -p $logs
 names=()
@@ -24,10 +26,10 @@ start floorplan env DATABASE=$final START_DATABASE=$base/4_scan.odb REQUIRE_CHAI
 start slvt env DATABASE=$final openroad -no_init -exit scripts/check_slvt.tcl
 start paths env DATABASE=$final SPEF=$build/7_final_slow.spef openroad -no_init -exit scripts/report_paths.tcl
 start channel python3 scripts/channel_crossing.py $build/7_final.def
-start reset_x scripts/sim_reset_x.sh
-start scan_shift scripts/scan_shift.sh
-start idle_ratio env DATABASE=$final SPEF=$build/7_final_slow.spef scripts/idle_ratio.sh
-start faults env DATABASE=$base/6_place.odb scripts/run_faults.sh
+start reset_x env RTL_DIR=$sources/rtl BENCH_DIR=$sources/tb OUT=$logs/reset_x scripts/sim_reset_x.sh
+start scan_shift env DATABASE=$final OUT=$logs/scan_shift scripts/scan_shift.sh
+start idle_ratio env DATABASE=$final SPEF=$build/7_final_slow.spef BENCH_DIR=$sources/tb OUT=$logs/idle_ratio scripts/idle_ratio.sh
+start faults env DATABASE=$base/6_place.odb RTL_DIR=$sources/rtl FAULT_DIR=$logs/faults scripts/run_faults.sh
 
 passed=0
 failed=0

@@ -3,6 +3,7 @@ set -u
 
 out=${OUT:-build/reset_x}
 rtl=${RTL_DIR:-rtl}
+bench=${BENCH_DIR:-tb}
 limit=${TIME_LIMIT:-600}
 
 fail() {
@@ -18,7 +19,7 @@ sources=$(ls $rtl/*.sv 2> /dev/null)
 mkdir -p "$out" || fail "cannot create $out"
 
 # compile
-iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb tb/reset_x_tb.sv $sources models/*.v > "$out/compile.log" 2>&1
+iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb $bench/reset_x_tb.sv $sources models/*.v > "$out/compile.log" 2>&1
 status=$?
 # icarus notes that some always_comb selects widen the sensitivity, which is harmless
 grep -iE "error:|syntax error|sorry:|unsupported" "$out/compile.log" | grep -v "constant selects in always_\* processes" | head -n 20

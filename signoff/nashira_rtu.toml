@@ -82,11 +82,3 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
-
-# release 1.3 is a change of connections on the release 1.2 layout: cells,
-# pins, outline, M7 and the chip grid on M8 and M9 stay, with their vias
-[frozen]
-start = "build/base/build/nashira_rtu/7_final.odb"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "release 1.3 changes the release 1.2 layout in metal alone, on its spare cells (Nashira-RTU specification, section Revisions)"

@@ -423,12 +423,6 @@ module nashira_rtu_tb;
   bit axi_present_now;
   int pushes_accepted;
   int clears_written;
-  int unsigned response_edge;
-  bit refused_expected;
-
-  // an AXI reset clears push_refused
-  always @(posedge axi_rst_n)
-    refused_expected = 1'b0;
 
   task automatic axi_step();
     @(negedge clk);
@@ -498,8 +492,6 @@ module nashira_rtu_tb;
     write_accepted = 1'b1;
     if (address == ADDR_FLAGS && strobe[0] && data[1:0] != 2'b00)
       clears_written = clears_written + 1;
-    if (address == ADDR_FLAGS && strobe[0] && data[2])
-      refused_expected = 1'b0;
 
     waited = 0;
     while (!s_axi_bvalid) begin
@@ -514,21 +506,15 @@ module nashira_rtu_tb;
     end
     write_response = s_axi_bresp;
     write_answered = 1'b1;
-    response_edge = axi_cycle + 1;
     if (address == ADDR_PUSH && write_response == RESP_OKAY)
       pushes_accepted = pushes_accepted + 1;
-    if (address == ADDR_PUSH && write_response == RESP_SLVERR)
-      refused_expected = 1'b1;
     axi_step();
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     bit address_fire;
     int waited;
-    if (axi_present_now)
-      axi_present_now = 1'b0;
-    else
-      axi_step();
+    axi_step();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     data = 32'hxxxxxxxx;
@@ -646,19 +632,15 @@ module nashira_rtu_tb;
     core_step(64);
   endtask
 
-  function automatic logic [31:0] expected_flags(input logic [31:0] core_flags);
-    return core_flags | {29'd0, refused_expected, 2'b00};
-  endfunction
-
   task automatic check_idle(input logic [31:0] flags);
     expect_register(ADDR_DONE, jobs_expected, 32'hFFFFFFFF);
     expect_register(ADDR_STATUS, 32'd0, 32'hFFFFFFFF);
-    expect_register(ADDR_FLAGS, expected_flags(flags), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, flags, 32'hFFFFFFFF);
   endtask
 
   task automatic clear_flags();
     write_register(ADDR_FLAGS, 32'd3);
-    expect_register(ADDR_FLAGS, expected_flags(32'd0), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd0, 32'hFFFFFFFF);
   endtask
 
   task automatic run_case(input string name);
@@ -833,11 +815,11 @@ module nashira_rtu_tb;
     wait_outputs();
     check_idle(32'd1);
     write_register(ADDR_FLAGS, 32'd2);
-    expect_register(ADDR_FLAGS, expected_flags(32'd1), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd1, 32'hFFFFFFFF);
     write_register(ADDR_FLAGS, 32'd0);
-    expect_register(ADDR_FLAGS, expected_flags(32'd1), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd1, 32'hFFFFFFFF);
     write_register(ADDR_FLAGS, 32'd1);
-    expect_register(ADDR_FLAGS, expected_flags(32'd0), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd0, 32'hFFFFFFFF);
 
     load_case("arith_accumulate");
     clear_stream();
@@ -845,11 +827,11 @@ module nashira_rtu_tb;
     wait_outputs();
     check_idle(32'd3);
     axi_write(ADDR_FLAGS, 32'd3, 4'h0, ORDER_TOGETHER);
-    expect_register(ADDR_FLAGS, expected_flags(32'd3), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd3, 32'hFFFFFFFF);
     write_register(ADDR_FLAGS, 32'hFFFFFFFD);
-    expect_register(ADDR_FLAGS, expected_flags(32'd2), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd2, 32'hFFFFFFFF);
     write_register(ADDR_FLAGS, 32'd2);
-    expect_register(ADDR_FLAGS, expected_flags(32'd0), 32'hFFFFFFFF);
+    expect_register(ADDR_FLAGS, 32'd0, 32'hFFFFFFFF);
 
     // clears land while events keep arriving, so the flag must end set
     load_case("arith_events");
@@ -1085,7 +1067,7 @@ module nashira_rtu_tb;
     expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
     expect_register(12'h003, ID_VALUE, 32'hFFFFFFFF);
     axi_read(ADDR_CONFIG, data, response);
-    if (response !== RESP_OKAY || data[31:24] !== 8'd0 || data[23:16] !== 8'd1 || data[15:8] !== 8'd4 || data[7:0] < 8'd8 || data[7:0] > 8'd16)
+    if (response !== RESP_OKAY || data[31:16] !== 16'd0 || data[15:8] !== 8'd4 || data[7:0] < 8'd8 || data[7:0] > 8'd16)
       fail($sformatf("CONFIG reads %08h", data));
     expect_register(ADDR_DESC_CTRL, 32'd0, 32'hFFFFFFFF);
     expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
@@ -1262,246 +1244,6 @@ module nashira_rtu_tb;
     check_idle(case_flags);
   endtask
 
-  // push_refused
-
-  task automatic expect_flags(input logic [1:0] core_flags, input bit refused);
-    expect_register(ADDR_FLAGS, {29'd0, refused, core_flags}, 32'hFFFFFFFF);
-  endtask
-
-  task automatic refuse_push(input string cause);
-    axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_TOGETHER);
-    if (write_response !== RESP_SLVERR)
-      fail({"push with ", cause, " was not refused"});
-  endtask
-
-  task automatic write_flags(input logic [31:0] data, input logic [3:0] strobe);
-    axi_write(ADDR_FLAGS, data, strobe, ORDER_TOGETHER);
-    if (write_response !== RESP_OKAY)
-      fail($sformatf("write of %08h to FLAGS with strobes %b answered %0d", data, strobe, write_response));
-  endtask
-
-  // refusal and clear on back-to-back writes, read at an offset
-  int read_windows [0:3];
-
-  task automatic pair_with_read(input bit clear_first, input int offset, input logic [1:0] core_flags);
-    logic [31:0] data;
-    logic [1:0] response;
-    int unsigned first_edge;
-    int unsigned second_edge;
-    int unsigned refusal_response;
-    int window;
-    bit expected;
-    string order;
-    order = clear_first ? "clear, then refused push" : "refused push, then clear";
-    if (clear_first)
-      refuse_push("op 3");
-    else
-      write_flags(32'd4, 4'hF);
-    expect_flags(core_flags, clear_first);
-
-    fork
-      begin
-        if (clear_first)
-          write_flags(32'd4, 4'hF);
-        else
-          refuse_push("op 3");
-        first_edge = write_edge;
-        refusal_response = response_edge;
-        axi_present_now = 1'b1;
-        if (clear_first)
-          refuse_push("op 3");
-        else
-          write_flags(32'd4, 4'hF);
-        second_edge = write_edge;
-        if (clear_first)
-          refusal_response = response_edge;
-      end
-      begin
-        repeat (offset) axi_step();
-        axi_read(ADDR_FLAGS, data, response);
-      end
-    join
-
-    if (read_edge <= first_edge)
-      window = 0;
-    else if (read_edge <= second_edge)
-      window = 1;
-    else
-      window = 2;
-    read_windows[window] = read_windows[window] + 1;
-    if (read_edge > refusal_response && (clear_first || read_edge <= second_edge))
-      read_windows[3] = read_windows[3] + 1;
-    expected = window == 1 ? !clear_first : clear_first;
-    if (offset == 0)
-      $display("%s on back-to-back writes accepted at AXI edges %0d and %0d", order, first_edge, second_edge);
-    if (response !== RESP_OKAY || data !== {29'd0, expected, core_flags})
-      fail($sformatf("%s at edges %0d and %0d: FLAGS read at edge %0d gives %08h, expected %08h", order, first_edge, second_edge, read_edge, data, {29'd0, expected, core_flags}));
-    axi_read(ADDR_FLAGS, data, response);
-    if (data !== {29'd0, clear_first, core_flags})
-      fail($sformatf("%s, on back-to-back writes as the target takes one write per edge, left FLAGS at %08h", order, data));
-  endtask
-
-  // core reset with no traffic, FLAGS read while it is held
-  task automatic quiet_core_reset(input bit refused);
-    sink_protocol = 1'b0;
-    #(0.3);
-    rst_n = 1'b0;
-    core_step(10);
-    expect_flags(2'd0, refused);
-    #(0.2);
-    rst_n = 1'b1;
-    jobs_expected = 0;
-    axi_present_now = 1'b1;
-    fork
-      begin
-        core_step(8);
-        sink_protocol = 1'b1;
-      end
-    join_none
-  endtask
-
-  task automatic test_refused();
-    logic [31:0] data;
-    logic [1:0] response;
-
-    axi_read(ADDR_CONFIG, data, response);
-    if (response !== RESP_OKAY || data[31:24] !== 8'd0 || data[23:16] !== 8'd1 || data[15:8] !== 8'd4 || data[7:0] < 8'd8 || data[7:0] > 8'd16)
-      fail($sformatf("CONFIG reads %08h, expected REVISION 1", data));
-    expect_flags(2'd0, 1'b0);
-
-    // each descriptor refusal
-    load_case("refused");
-    clear_stream();
-    for (int job = 0; job < 8; job++) begin
-      if (job_valid[job])
-        fail($sformatf("job %0d of case refused is valid", job));
-      stage_job(job);
-      refuse_push($sformatf("descriptor %08h %08h %08h", case_jobs[4*job], case_jobs[4*job+1], case_jobs[4*job+2]));
-      expect_flags(2'd0, 1'b1);
-      expect_register(ADDR_STATUS, 32'd0, 32'hFFFFFFFF);
-      write_flags(32'd4, 4'hF);
-      expect_flags(2'd0, 1'b0);
-    end
-
-    // accepted pushes and an unmapped write leave it
-    run_jobs(8, 10);
-    wait_outputs();
-    expect_register(ADDR_DONE, jobs_expected, 32'hFFFFFFFF);
-    expect_flags(2'd0, 1'b0);
-    axi_write(12'h030, 32'hFFFFFFFF, 4'hF, ORDER_TOGETHER);
-    if (write_response !== RESP_SLVERR)
-      fail("write to unmapped 030 did not answer SLVERR");
-    expect_flags(2'd0, 1'b0);
-
-    // full queue, with no rows yet
-    for (int job = 13; job < 18; job++) begin
-      stage_job(job);
-      axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_TOGETHER);
-      if (write_response !== RESP_OKAY)
-        fail($sformatf("push %0d of five into an idle block answered %0d", job - 12, write_response));
-      queue_job(job);
-      jobs_expected = jobs_expected + 1;
-      expect_flags(2'd0, 1'b0);
-    end
-    expect_register(ADDR_STATUS, 32'h00000041, 32'hFFFFFFFF);
-    refuse_push("a full queue");
-    expect_flags(2'd0, 1'b1);
-    refuse_push("a full queue and the flag set");
-    expect_flags(2'd0, 1'b1);
-    expect_register(ADDR_STATUS, 32'h00000041, 32'hFFFFFFFF);
-    write_flags(32'd4, 4'hF);
-    expect_flags(2'd0, 1'b0);
-    source_limit = source_count;
-    wait_outputs();
-    expect_register(ADDR_DONE, jobs_expected, 32'hFFFFFFFF);
-
-    // clears beside nan_seen and acc_saturated
-    run_jobs(11, 12);
-    wait_outputs();
-    expect_flags(2'd3, 1'b0);
-    stage_job(0);
-    refuse_push("op 3");
-    expect_flags(2'd3, 1'b1);
-    write_flags(32'hFFFFFFFF, 4'b1110);
-    expect_flags(2'd3, 1'b1);
-    write_flags(32'd0, 4'hF);
-    expect_flags(2'd3, 1'b1);
-    write_flags(32'hFFFFFFFB, 4'b0001);
-    expect_flags(2'd0, 1'b1);
-    run_jobs(11, 12);
-    wait_outputs();
-    expect_flags(2'd3, 1'b1);
-    stage_job(0);
-    write_flags(32'd4, 4'b0001);
-    expect_flags(2'd3, 1'b0);
-
-    // reads around back-to-back writes in both orders
-    for (int window = 0; window < 4; window++)
-      read_windows[window] = 0;
-    for (int offset = 0; offset < 6; offset++) begin
-      pair_with_read(1'b0, offset, 2'd3);
-      pair_with_read(1'b1, offset, 2'd3);
-    end
-    if (read_windows[0] == 0 || read_windows[1] == 0 || read_windows[2] == 0 || read_windows[3] == 0)
-      fail($sformatf("reads before, between and after the two writes: %0d, %0d, %0d, after a refusal's response: %0d", read_windows[0], read_windows[1], read_windows[2], read_windows[3]));
-    write_flags(32'd7, 4'hF);
-    expect_flags(2'd0, 1'b0);
-
-    // core reset in mid-traffic with the flag set, read in the first cycle after
-    run_jobs(11, 11);
-    wait_outputs();
-    source_rate = 25;
-    run_jobs(18, 18);
-    while (expect_index < job_expect_first[18] + 1)
-      core_step(1);
-    write_register(ADDR_DESC_CTRL, 32'd3);
-    refuse_push("op 3");
-    expect_flags(2'd1, 1'b1);
-    if (source_index >= source_count)
-      fail("the traffic ended before the core reset");
-    core_reset_pulse(12);
-    source_rate = 100;
-    axi_present_now = 1'b1;
-    expect_flags(2'd0, 1'b1);
-
-    // quiet core resets, a clear and then a refused push in the first cycle after
-    run_jobs(11, 11);
-    wait_outputs();
-    write_register(ADDR_DESC_CTRL, 32'd3);
-    expect_flags(2'd1, 1'b1);
-    quiet_core_reset(1'b1);
-    write_flags(32'd4, 4'hF);
-    expect_flags(2'd0, 1'b0);
-    quiet_core_reset(1'b0);
-    refuse_push("op 3 kept across a core reset");
-    expect_flags(2'd0, 1'b1);
-    expect_register(ADDR_DESC_CTRL, 32'd3, 32'hFFFFFFFF);
-
-    // AXI reset in mid-traffic with the flag set, read in the first cycle after
-    run_jobs(11, 11);
-    wait_outputs();
-    source_rate = 25;
-    run_jobs(19, 19);
-    while (expect_index < job_expect_first[19] + 1)
-      core_step(1);
-    expect_flags(2'd1, 1'b1);
-    if (source_index >= source_count)
-      fail("the traffic ended before the AXI reset");
-    axi_reset_pulse(6);
-    expect_flags(2'd1, 1'b0);
-    source_rate = 100;
-    wait_outputs();
-    expect_register(ADDR_DONE, jobs_expected, 32'hFFFFFFFF);
-
-    // the cleared descriptor has no rows, so a push in the first cycle is refused
-    axi_reset_pulse(6);
-    refuse_push("the descriptor cleared by an AXI reset");
-    expect_flags(2'd1, 1'b1);
-    expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
-    write_flags(32'd5, 4'hF);
-    check_idle(32'd0);
-  endtask
-
   // main
 
   string test_name;
@@ -1527,7 +1269,6 @@ module nashira_rtu_tb;
     jobs_expected = 0;
     pushes_accepted = 0;
     clears_written = 0;
-    refused_expected = 1'b0;
     push_gap = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1546,14 +1287,7 @@ module nashira_rtu_tb;
       "back_to_back": run_case("back_to_back");
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
-      "regs": begin
-        test_regs();
-        jobs_expected = 0;
-        pushes_accepted = 0;
-        clears_written = 0;
-        reset_both();
-        test_refused();
-      end
+      "regs": test_regs();
       "overrun": test_overrun();
       "random": test_random(seed);
       default: fail({"unknown test ", test_name});

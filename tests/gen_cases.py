@@ -457,54 +457,6 @@ def overrun_late_case(rng):
     ]
     return mixed_case(rng, shapes)
 
-def refused_case(rng):
-    # one refusal cause in each descriptor
-    jobs = [
-        Job(3, 0, 16),
-        Job(OP_TRANSPOSE, 0, 16, stride=0),
-        Job(OP_TRANSPOSE, 0, 16, stride=5),
-        Job(OP_REDUCE, 1, 16, stride=6),
-        Job(OP_ACCUMULATE, 1, 16, stride=7, segment=4),
-        Job(OP_TRANSPOSE, 0, 0),
-        Job(OP_REDUCE, 0, 0),
-        Job(OP_ACCUMULATE, 0, 16, segment=0),
-    ]
-
-    # accepted with unused fields out of range
-    accepted = [
-        Job(OP_REDUCE, 0, 16, stride=0, segment=0),
-        Job(OP_ACCUMULATE, 0, 8, stride=6, segment=8, point=4),
-        Job(OP_TRANSPOSE, 1, 16, stride=1, segment=0),
-    ]
-    jobs += accepted
-    rows = random_rows(rng, sum(job.rows for job in accepted))
-
-    # nan_seen, then acc_saturated from a sum past the top
-    jobs.append(Job(OP_REDUCE, 0, 16))
-    events = random_rows(rng, 16, low=110, high=140)
-    lanes = model.split_lanes(events[2])
-    lanes[9] = QUIET_NAN
-    events[2] = model.join_lanes(lanes)
-    rows += events
-    jobs.append(Job(OP_ACCUMULATE, 0, 4, segment=4, point=40))
-    rows += [row([one(6)] * LANES)] * 4
-
-    # five jobs that fill the queue
-    filling = [
-        Job(OP_TRANSPOSE, 0, 16, stride=1),
-        Job(OP_REDUCE, 0, 20),
-        Job(OP_ACCUMULATE, 0, 16, segment=16, point=8),
-        Job(OP_REDUCE, 1, 40, stride=3),
-        Job(OP_TRANSPOSE, 0, 33, stride=2),
-    ]
-    jobs += filling
-    rows += random_rows(rng, sum(job.rows for job in filling))
-
-    # traffic across a core reset, then across an AXI reset
-    jobs += [Job(OP_REDUCE, 0, 96), Job(OP_REDUCE, 0, 96)]
-    rows += random_rows(rng, 192, low=110, high=140)
-    return jobs, rows
-
 
 def random_case(rng):
     jobs = []
@@ -571,7 +523,6 @@ def main():
         "overrun": overrun_case,
         "long_stall_reduce": long_stall_reduce_case,
         "overrun_late": overrun_late_case,
-        "refused": refused_case,
     }
     for index, (name, builder) in enumerate(builders.items()):
         rng = random.Random(1000 + index)

@@ -4,7 +4,7 @@ set -u
 work=${FAULT_DIR:-build/faults}/reset_x
 rm -rf $work
 mkdir -p $work/rtl
-cp rtl/*.sv $work/rtl/
+cp ${RTL_DIR:-rtl}/*.sv $work/rtl/
 
 # out_valid loses its reset
 sed -i 's/out_valid <= 1'"'"'b0;/out_valid <= out_valid;/' $work/rtl/rtu_egress.sv

@@ -1,7 +1,7 @@
-source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/../../flow/common.tcl
 
 # flat netlist of the new synthesis, and the places of the base layout's
-# cells, for flow/fix_patch.py
+# cells, for eco/rev1/patch.py
 file mkdir $build/fix
 read_db $build/1_synth.odb
 write_verilog $build/fix/synth_flat.v

@@ -24,7 +24,7 @@ touched = set((build / "fix" / "nets.txt").read_text().split())
 
 
 def fail(message):
-    print(f"FAIL fix_route: {message}")
+    print(f"FAIL eco route: {message}")
     sys.exit(1)
 
 
@@ -142,7 +142,7 @@ for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
     net.clearGuides()
     net.setSpecial()
     held.append((net, wire, guides))
-print(f"fix_route: {len(held)} nets held as {boxes} fixed shapes, {len(touched)} nets to route")
+print(f"eco route: {len(held)} nets held as {boxes} fixed shapes, {len(touched)} nets to route")
 
 
 
@@ -182,6 +182,6 @@ for net, wire, guides in held:
 unrouted = [name for name in touched if block.findNet(name) and block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 tcl(f"write_db {build}/9_fix_routed.odb")
-print(f"fix_route: {violations} router violations, {len(unrouted)} changed nets without wires")
+print(f"eco route: {violations} router violations, {len(unrouted)} changed nets without wires")
 if violations or unrouted:
     fail(f"{violations} violations; unrouted: {' '.join(sorted(unrouted)[:5])}")

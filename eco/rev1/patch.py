@@ -44,7 +44,7 @@ MAP_CELLS = [name for name in SPARE_KINDS if not name.startswith(("INVx4", "BUFx
 
 
 def fail(message):
-    print(f"FAIL fix_patch: {message}")
+    print(f"FAIL eco patch: {message}")
     sys.exit(1)
 
 
@@ -419,7 +419,7 @@ def main():
     cells = read_liberty(arguments.liberty)
     base = Design(arguments.base, cells)
     new = Design(arguments.new, cells)
-    print(f"fix_patch: base {len(base.instances)} cells, {len(base.registers)} registers; "
+    print(f"eco patch: base {len(base.instances)} cells, {len(base.registers)} registers; "
           f"new {len(new.instances)} cells, {len(new.registers)} registers")
 
     stimulus = Stimulus(arguments.seed)
@@ -446,7 +446,7 @@ def main():
     if not changed:
         fail("no register changed between the base and the new netlist")
     for name, kind in changed:
-        print(f"fix_patch: register {name}: {kind}")
+        print(f"eco patch: register {name}: {kind}")
 
     # places of the base
     places = {}
@@ -515,7 +515,7 @@ def main():
         pool[new_values[output]] = f"@{name}/QN"
     literals = [(value, net, "") for value, net in pool.items()] + \
                [(MASK ^ value, net, "~") for value, net in pool.items()]
-    print(f"fix_patch: {len(pool)} functions of the base within {arguments.reach} um of the change")
+    print(f"eco patch: {len(pool)} functions of the base within {arguments.reach} um of the change")
 
     def ident(net):
         return "n_" + re.sub(r"\W", "_", net)
@@ -608,7 +608,7 @@ def main():
         proof = prove(base, new, cells, expressions, gates, roots, sorted(leaves), new_registers, out)
         if proof:
             break
-        print(f"fix_patch: the cut with {depth} gates of base nets failed its proof, so fewer are tried")
+        print(f"eco patch: the cut with {depth} gates of base nets failed its proof, so fewer are tried")
     else:
         fail("no cut of the cones was proved equal to the new netlist")
 
@@ -640,7 +640,7 @@ def main():
     header.append(");")
     header += [f"  wire {wire};" for wire in sorted(wires)]
     (out / "patch.v").write_text("\n".join(header + lines + ["endmodule"]) + "\n")
-    print(f"fix_patch: {len(gates)} gates of the new netlist kept, {len(expressions)} nets taken from the base")
+    print(f"eco patch: {len(gates)} gates of the new netlist kept, {len(expressions)} nets taken from the base")
 
     # ABC maps onto the spare kinds alone
     liberty_files = [path for path in arguments.liberty if "_RVT_" in Path(path).name and "SEQ" not in Path(path).name]
@@ -752,12 +752,12 @@ def main():
         commands.append(f"connect {target} D {resolve(ident('root_' + name))}")
 
     (out / "patch.txt").write_text(
-        "# written by flow/fix_patch.py from the base layout and the new netlist\n" +
+        "# written by eco/rev1/patch.py from the base layout and the new netlist\n" +
         "\n".join(commands) + "\n")
-    print(f"fix_patch: {sum(kinds.values())} spare gates: " +
+    print(f"eco patch: {sum(kinds.values())} spare gates: " +
           ", ".join(f"{count} {SPARE_KINDS[master]}" for master, count in sorted(kinds.items())))
     for net in inputs:
-        print(f"fix_patch: reads {net}")
+        print(f"eco patch: reads {net}")
 
 
 if __name__ == "__main__":

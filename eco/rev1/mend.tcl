@@ -1,4 +1,4 @@
-source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/../../flow/common.tcl
 
 # The router keeps no convex-corner spacing (20 nm on M2 and M3) against the
 # fixed special wiring that stood for the held nets, so a second pass on the

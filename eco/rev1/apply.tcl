@@ -1,13 +1,18 @@
-source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../../flow/common.tcl
+source [file dirname [info script]]/../../flow/report.tcl
 
-# metal-only fix on the release 1.2 layout: the patch of flow/fix_patch.py
+# metal-only fix on the release 1.2 layout: the patch of eco/rev1/patch.py
 # goes onto spare cells, the spare flop joins its clock leaf and scan chain 0,
 # gates left without load are freed, and the changed nets alone are routed
 # again
 set base $::env(BASE_DIR)
 set patch $build/fix/patch.txt
-load_design $base/7_final.odb
+
+# the frozen layout, read through the flow's own loader from its build
+set change_build $build
+set build $base
+load_design 7_final.odb
+set build $change_build
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -400,7 +405,7 @@ set channel [open $build/fix/freed.txt w]
 puts $channel [join $freed "\n"]
 close $channel
 
-# nets that lost or gained a pin lose their wires, for flow/fix_route.py
+# nets that lost or gained a pin lose their wires, for eco/rev1/route.py
 set changed_nets [dict values $touched]
 puts "fix: [llength $changed_nets] nets routed again: [join [lsort [dict keys $touched]] {, }]"
 set channel [open $build/fix/nets.txt w]
