@@ -32,7 +32,7 @@ modes = ["func"]
 reason = "asynchronous reset ports, each taken through its own two-flop synchronizer"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/rev1/src/tests/cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # bump points on every M9 strap of the rail under each 16 um pad, bumps 50 um

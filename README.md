@@ -20,23 +20,28 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.3, signed off.** Release 1.3 adds `FLAGS` bit 2 (`push_refused`)
-and `CONFIG` [23:16] (`REVISION`, 1) to the AXI4-Lite target, made in metal
-alone on the release 1.2 layout with its spare cells. In a fresh clone at
-commit 5d4939a with `build/` on a new empty folder, `make signoff
-SIGNOFF_ARGS=--record` rebuilt the release 1.2 layout from its own commit,
-patched and routed the fix on it, built the hand-off views and ran `signoff
-run signoff/nashira_rtu.toml`: SIGNOFF PASS, 29 checks passed, `frozen` among
-them (antenna, rebuilt, levels, faults and record not applicable). Every own
-script that it runs after the command passed, with every fault case caught. On
-the same database, `signoff run signoff/nashira_rtu.toml --release` at commit
-03289d8, which records the run's figures, passed every release bar: SIGNOFF
-PASS, 30 checks passed, the record compared. This is the release 1.3 run
-(runs/14), and the figures below come from it. The whole rebuild took 8,168 s
-from an empty folder, beside other runs on the host. Twelve further draws of
-the `drc` check passed on the same layout (a development build whose database
-equals the run's byte for byte), with seeds chosen so that the thirteen draws
-together cover every one of the die's 252 windows (runs/14).
+**Release 1.3.1, signed off.** Release 1.3.1 is revision 1 of the block, the
+layout of release 1.3, kept in the repository as an ECO on the frozen design.
+The sources on main build release 1.2 (revision 0), the frozen design, and
+`eco/rev1/` holds the change: patches of the RTL, reference model, testbench and
+cases, which `make` applies to a copy in `build/rev1/src`, and the scripts that
+patch the new netlist onto the release 1.2 spares and route the changed nets on
+the frozen final database. Revision 1 adds `FLAGS` bit 2 (`push_refused`) and
+`CONFIG` [23:16] (`REVISION`, 1) to the AXI4-Lite target.
+
+In a folder exported with `git archive` from commit @RUN@ (no history), with
+`build/` on a new empty folder, `make signoff SIGNOFF_ARGS=--record` built the
+frozen design, built the change on it and ran `signoff run` on both
+configurations: `signoff/nashira_rtu.toml` (the frozen design) gave SIGNOFF
+PASS, @FROZEN_CHECKS@, and `signoff/nashira_rtu_rev1.toml` (the change) gave
+SIGNOFF PASS, @REV1_CHECKS@, `frozen` among them. Every own script passed on
+both databases, with every fault case caught. At commit @RECORD@, which records
+the run's figures, `signoff run --release` passed on both configurations. This
+is the release 1.3.1 run (runs/15), and the figures below come from it and from
+the release 1.3 run (runs/14) where the layout is the same. The frozen design's
+database, DEF and netlist equal release 1.2's byte for byte, and the change's
+final DEF, netlist and GDS (dates blanked) equal release 1.3's, so the thirteen
+DRC draws of runs/14 stand for its GDS.
 
 | release | commit | what it holds |
 |---|---|---|
@@ -44,11 +49,9 @@ together cover every one of the die's 252 windows (runs/14).
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
+| 1.3.1 | @TAG@, tagged `v1.3.1` (run at @RUN@, release check at @RECORD@) | the same layout as 1.3; main holds the frozen release 1.2 design, and revision 1 is an ECO in `eco/rev1/` with its own sign-off configuration; tests that kill the surviving mutants, and two more core-reset cases |
 
-A fresh clone shows no tags, so the commit is the reference. Release 1.2 stays
-buildable from its commit (`git checkout 9a9ee6c` and `make signoff`), and
-`make base` builds it in `build/base`, which is how release 1.3 gets its base.
-`make ci` builds the release 1.3 RTL through placement with the full flow.
+A fresh clone shows no tags, so the commit is the reference.
 
 Release 1.3 against release 1.2 (runs/14):
 
@@ -216,16 +219,18 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants, the flow through placement, the early constraint check on the global placement, the floorplan, scan, SLVT and reset checks |
-| `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | flow stages up to detailed placement, the spare cells included; each stage reruns only when its inputs' content changes |
-| `make base` | the release 1.2 layout, built from its own commit (9a9ee6c) in `build/base` |
-| `make fix`, `final`, `views`, `image` | the metal-only fix of release 1.3 on the base (patch, spares, routes of the changed nets, mend pass), the final database and GDS, the hand-off views and the layout picture |
-| `make cts`, `groute`, `route`, `eco`, `grid` | clock tree, global and detailed routing, the scripted ECO on the extracted routed database and the chip grid on M8 and M9 of a new layout of the current RTL; the release goes through `base` and `fix` instead |
-| `make views` | GDS, LEF, Liberty at SS and FF calibrated to the block, netlist, SPEF at both corners, stand-alone SDC for `func` and `shift`, the pin order and the spare-cell list, in `build/nashira_rtu/views` |
-| `make signoff` | rebuilds everything (the release 1.2 base, the new synthesis, the fix, the views) and runs `signoff run signoff/nashira_rtu.toml` with the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: model tests of both revisions, bench with coverage and mutants on both configurations, the flow through placement of the frozen design, the early constraint check on the global placement, the floorplan, scan, SLVT and reset checks |
+| `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | the frozen design's flow stages up to detailed placement, the spare cells included; each stage reruns only when its inputs' content changes |
+| `make cts`, `groute`, `route`, `eco`, `grid`, `final` | clock tree, global and detailed routing, the scripted ECO on the extracted routed database, the chip grid on M8 and M9, and the final database and GDS of the frozen design (release 1.2) in `build/nashira_rtu` |
+| `make views`, `image` | the frozen design's hand-off views and layout picture |
+| `make rev1-sources` | the frozen sources copied to `build/rev1/src` with the patches of `eco/rev1/` applied, and the change's `build/rev1/design.json` |
+| `make rev1-synth`, `rev1-fix`, `rev1-final` | revision 1: synthesis of the patched RTL, the ECO on the frozen final database (patch onto spares, routes of the changed nets with every other net held, mend pass), and the final database and GDS, in `build/rev1/nashira_rtu` |
+| `make rev1-views`, `rev1-image` | the release's hand-off views (GDS, LEF, Liberty at SS and FF calibrated to the block, netlist, SPEF at both corners, stand-alone SDC for `func` and `shift`, pin order, spare-cell list) in `build/rev1/nashira_rtu/views`, and the layout picture |
+| `make signoff` | builds both designs from a clean checkout, runs `signoff run` on `signoff/nashira_rtu.toml` (frozen design) and `signoff/nashira_rtu_rev1.toml` (revision 1), then the project's own scripts with their fault cases on both databases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `scripts/read_views.sh` | reads the views back as an integrator would, compares the timing models with the block at every port and fails on more than 1 ps of optimism |
 | `scripts/cell_breakdown.tcl`, `scripts/hold_paths.tcl` | cells by kind (spares apart) and hold buffers by cause, on the final database (for release 1.3 with `SYNTH_DATABASE` set to the base's synthesis) |
-| `scripts/fix_paths.tcl` | setup and hold of the registers that the fix rewires, at both corners, on the fixed or the base layout |
+| `scripts/fix_paths.tcl` | setup and hold of the registers that the fix rewires, at both corners, on the change's or the frozen layout |
+| `scripts/gds_digest.py` | SHA-256 of a GDS stream with its dates blanked, to compare layouts written at different times |
 | `scripts/drc_windows.py` | the windows that each draw of the `drc` check covered, on the die's 14 x 18 grid, and the ones that no draw reached |
 
 `THREADS` sets the thread count of the stages through placement and
