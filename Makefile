@@ -161,9 +161,18 @@ image: final
 include eco/rev1/rev1.mk
 
 # the full sign-off of both designs: the command's checks on each, then the
-# project's own scripts on each database
+# project's own scripts on each database, the two designs side by side
+SIGNOFF_LOGS := build/signoff/logs
+
 signoff: final rev1-views rev1-image
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/$(DESIGN)_rev1.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	scripts/own_checks.sh
-	BUILD=$(REV1_BUILD) REV1_SOURCES=$(REV1_SOURCES) scripts/own_checks.sh
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & frozen=$$!; \
+	signoff run signoff/$(DESIGN)_rev1.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(DESIGN)_rev1.log 2>&1 & rev1=$$!; \
+	wait $$frozen; frozen_status=$$?; wait $$rev1; rev1_status=$$?; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_rev1.log; \
+	[ $$frozen_status -eq 0 ] && [ $$rev1_status -eq 0 ]
+	@scripts/own_checks.sh > $(SIGNOFF_LOGS)/own.log 2>&1 & frozen=$$!; \
+	BUILD=$(REV1_BUILD) REV1_SOURCES=$(REV1_SOURCES) scripts/own_checks.sh > $(SIGNOFF_LOGS)/own_rev1.log 2>&1 & rev1=$$!; \
+	wait $$frozen; frozen_status=$$?; wait $$rev1; rev1_status=$$?; \
+	echo "frozen design:"; cat $(SIGNOFF_LOGS)/own.log; echo "revision 1:"; cat $(SIGNOFF_LOGS)/own_rev1.log; \
+	[ $$frozen_status -eq 0 ] && [ $$rev1_status -eq 0 ]
