@@ -268,3 +268,13 @@ parasitics.
      - 0
      - 13,205
      - 14_release_1_3
+   * - frozen design and revision 1 ECO, working build
+     - fd3ccd0
+     - sign-off of both configurations, own scripts, CI
+     - +68.3 frozen, +68.9 change (sign-off)
+     - 0
+     - +8.1 frozen, +8.0 change (fast, sign-off)
+     - 
+     - 0
+     - 13,205
+     - 15_rev1_eco_form

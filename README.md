@@ -20,28 +20,29 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.3.1, signed off.** Release 1.3.1 is revision 1 of the block, the
-layout of release 1.3, kept in the repository as an ECO on the frozen design.
-The sources on main build release 1.2 (revision 0), the frozen design, and
-`eco/rev1/` holds the change: patches of the RTL, reference model, testbench and
-cases, which `make` applies to a copy in `build/rev1/src`, and the scripts that
-patch the new netlist onto the release 1.2 spares and route the changed nets on
-the frozen final database. Revision 1 adds `FLAGS` bit 2 (`push_refused`) and
-`CONFIG` [23:16] (`REVISION`, 1) to the AXI4-Lite target.
+**Release 1.3, signed off; release 1.3.1 in progress.** The layout in use is
+that of release 1.3 (commit 096ce8f, runs/14), revision 1 of the block. Main now
+keeps it as an ECO on the frozen design. The sources on main build release 1.2
+(revision 0), the frozen design, and `eco/rev1/` holds the change: patches of
+the RTL, reference model, testbench and cases, which `make` applies to a copy
+in `build/rev1/src`, and the scripts that patch the new netlist onto the
+release 1.2 spares and route the changed nets on the frozen final database.
+Revision 1 adds `FLAGS` bit 2 (`push_refused`) and `CONFIG` [23:16]
+(`REVISION`, 1) to the AXI4-Lite target.
 
-In a folder exported with `git archive` from commit @RUN@ (no history), with
-`build/` on a new empty folder, `make signoff SIGNOFF_ARGS=--record` built the
-frozen design, built the change on it and ran `signoff run` on both
-configurations: `signoff/nashira_rtu.toml` (the frozen design) gave SIGNOFF
-PASS, @FROZEN_CHECKS@, and `signoff/nashira_rtu_rev1.toml` (the change) gave
-SIGNOFF PASS, @REV1_CHECKS@, `frozen` among them. Every own script passed on
-both databases, with every fault case caught. At commit @RECORD@, which records
-the run's figures, `signoff run --release` passed on both configurations. This
-is the release 1.3.1 run (runs/15), and the figures below come from it and from
-the release 1.3 run (runs/14) where the layout is the same. The frozen design's
-database, DEF and netlist equal release 1.2's byte for byte, and the change's
-final DEF, netlist and GDS (dates blanked) equal release 1.3's, so the thirteen
-DRC draws of runs/14 stand for its GDS.
+A working build at commit fd3ccd0 (runs/15) built the frozen design from empty
+and the change on it. The frozen design's database, DEF and netlist equal
+release 1.2's byte for byte, and the change's fixed and final databases, DEF
+and netlist, and its GDS with dates blanked, equal release 1.3's. On that build
+`signoff run` gave SIGNOFF PASS on `signoff/nashira_rtu.toml` (the frozen
+design, 29 checks) and on `signoff/nashira_rtu_rev1.toml` (the change, 30
+checks, `frozen` and the goals among them), and the own scripts passed on both
+databases. `make ci` took 868 s in a fresh clone with an empty environment.
+
+Release 1.3.1 is not made yet. Still open for it: the tests for the surviving
+mutants and for two core-reset cases (mutant draws listed below), the one clean
+run from a `git archive` export with `--record` and `--release` on both
+configurations, and the tag.
 
 | release | commit | what it holds |
 |---|---|---|
@@ -49,7 +50,6 @@ DRC draws of runs/14 stand for its GDS.
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
-| 1.3.1 | @TAG@, tagged `v1.3.1` (run at @RUN@, release check at @RECORD@) | the same layout as 1.3; main holds the frozen release 1.2 design, and revision 1 is an ECO in `eco/rev1/` with its own sign-off configuration; tests that kill the surviving mutants, and two more core-reset cases |
 
 A fresh clone shows no tags, so the commit is the reference.
 
@@ -132,14 +132,21 @@ Open, and the known limits of this release:
   (integration notes, section Hand-off constraints and timing models). The
   separate shortest clock-to-output arc relies on OpenSTA keeping two arcs
   that differ only in `sdf_cond`; other timing tools were not tried.
-- Two mutants survive, and no test at the ports can see them (runs/08,
-  runs/13): a drain clock gate whose enable is held on (it loads only while
-  the result is masked), and the sequencer's last-group flag inverted in
-  every cycle (it flips an even number of times in a group, so it is true
-  again whenever it is read). The default mutant draw puts no mutant in the
-  new logic; 13 faults planted by hand in a copy of `rtu_csr` were each
-  caught by the `regs` run. A second draw (`--seed 2`) leaves four survivors
-  in release 1.2 logic, which got no new test in this release (runs/14).
+- Mutant survivors on the frozen design's bench (runs/15), with no new
+  test yet: the default draw leaves two, a drain clock gate's enable held on
+  and the sequencer's last-group flag inverted, which reading the RTL suggests
+  no port can see, though neither is proved (runs/08, runs/13); `--seed 2`
+  leaves four (`done_count` bit 10, `port_reset` of the core reset stuck at 0,
+  a bank's reset of `read_request`, `path_wait` of the read control);
+  `--seed 3` leaves two (`special_lower` of the accumulator, `group_rows`
+  bit 1); `--seed 4` leaves three (`odd_pending` in the transpose buffer,
+  `load_ready` of row jobs, the drain gate's `advance`). Every draw meets the
+  command's bars. The bench also lacks a `FLAGS` read between edges 1 and 5 of
+  a core reset and a push held in the write channel when the core reset is
+  asserted.
+- The release 1.3.1 run is not made: no clean run from an export, no
+  `--record` or `--release` run, no tag. Release 1.3 (096ce8f) stays the
+  signed-off release.
 - A refusal and a clear at one edge cannot reach the target, which accepts one
   write an edge; the bench tests them on back-to-back writes, and the logic's
   priority for the refusal rests on the review and the model (design review
@@ -153,8 +160,8 @@ Open, and the known limits of this release:
   built from the release 1.2 commit equals the released database byte for byte
   (runs/14).
 - One CI measurement, run with the environment emptied (`env -i`), stopped
-  in synthesis with ABC waiting on its input; it was not run again that way
-  and its cause was not found (runs/13).
+  in synthesis with ABC waiting on its input, and its cause was not found
+  (runs/13). The next one run that way, at fd3ccd0, passed (runs/15).
 
 ## RTL freeze
 
@@ -239,8 +246,10 @@ run). On one host the clock tree at 4 and 8 threads gave the same database
 byte for byte (runs/10), and global routing at 8 and 10 threads gave the same
 route (runs/08); on another host the clock tree differs (runs/08, correction).
 
-`make ci` (what `.ci/run` calls) took 939 s in a fresh clone with an empty HOME
-at commit 8a47676, while a first release 1.3 run built its base on the same
+`make ci` (what `.ci/run` calls) took 868 s in a fresh clone at commit fd3ccd0,
+run with the environment emptied but for the tools' paths (`env -i`), while
+both designs' sign-off ran on the same host ("ci: 11 passed, 0 failed",
+runs/15). Before that it took 939 s with an empty HOME at commit 8a47676, while a first release 1.3 run built its base on the same
 host: the flow through global placement 826 s, detailed placement 94 s more, with the bench, coverage
 and mutants (438 s) beside the flow ("ci: 8 passed, 0 failed"). The commits
 after it change no input of `make ci` but `scripts/check_floorplan.tcl`, whose
