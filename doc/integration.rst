@@ -522,8 +522,8 @@ Revision 1 is kept as an ECO on the frozen design. The repository's sources buil
 release 1.2 (``make final``), and ``eco/rev1/`` holds the change as patches and
 scripts that ``make rev1-views`` applies to a copy and runs on the frozen final
 database. A checkout or an export of the release commit builds both, with no
-history. Release 1.3.1 gives the layout, netlist and views of release 1.3 from
-that form.
+history. Built in that form, the change's final DEF, netlist and GDS (dates
+blanked) equal those of release 1.3.
 
 What sign-off leaves out
 ------------------------

@@ -1299,8 +1299,7 @@ patch the new netlist onto the spares, route the changed nets and mend them. Its
 final database, GDS and hand-off views are written to ``build/rev1/nashira_rtu``,
 and ``signoff/nashira_rtu_rev1.toml`` signs it off with the same limits, a
 ``[frozen]`` table that starts from the frozen design's final database, and its
-own goals. Release 1.3.1 is revision 1 in this form, with the layout of release
-1.3.
+own goals. Built in this form, revision 1 has the layout of release 1.3.
 
 Risks
 -----
