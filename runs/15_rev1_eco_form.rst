@@ -195,5 +195,9 @@ Failed attempts
 
 The ``[power]`` workload of the change's configuration first named its bench
 run by name, and ``power`` and ``ir`` failed to find it; the plusargs form
-(commit 6f58a96) passed. The work on the new tests was stopped before any test
-was written, so none is listed here as a miss.
+(commit 6f58a96) passed. Two reset tests were drafted outside main (a ``FLAGS``
+read at each of edges 1 to 12 of a core reset, and a push held behind a pending
+write response through a core reset). Both passed on the frozen RTL, but as two
+new bench runs they took the bench to 14 runs against the command's limit of 12,
+and ``design`` failed. They were not folded into an existing run, run on
+revision 1 or on the mutants, and are not on main.
