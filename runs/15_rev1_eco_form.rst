@@ -200,4 +200,9 @@ read at each of edges 1 to 12 of a core reset, and a push held behind a pending
 write response through a core reset). Both passed on the frozen RTL, but as two
 new bench runs they took the bench to 14 runs against the command's limit of 12,
 and ``design`` failed. They were not folded into an existing run, run on
-revision 1 or on the mutants, and are not on main.
+revision 1 or on the mutants, and are not on main. A third draft, an
+accumulation whose only infinity is in a row's lower half, failed on mutant 19
+of ``--seed 3`` ("register 02c reads 00000000, expected 00000001") and passed on
+the frozen RTL in a hand-built Verilator run. It too is a new bench run, over the
+limit, and was not run through the command or on revision 1, so it is not on
+main either.
