@@ -410,8 +410,9 @@ since. The section Concurrent requests gives the order at each edge.
 While the core domain is in reset no write is accepted, so ``push_refused`` is
 neither set nor cleared. A ``FLAGS`` read during a core reset returns bits 0 and 1
 as the core holds them, as in release 1.2. They keep their values until the core's
-control state is reset at edge 5 and read 0 after it. Bit 2 keeps its value through
-the core reset.
+control state is reset at edge 5. A read whose AR handshake completes at edge 5 or
+earlier therefore returns them as before the reset, and a read at edge 6 or later
+returns 0. Bit 2 keeps its value through the core reset.
 
 Resets
 ------
@@ -428,18 +429,23 @@ the reset port is sampled at its new level (edge 1).
      - AXI domain (``axi_rst_n``, ``axi_clk``)
    * - Reset asserted
      - ``in_ready`` and ``out_valid`` low after edge 3. A row can still move at
-       edge 3. The core is reset from edge 5.
+       edge 3. The core is reset from edge 5. ``s_axi_awready`` and
+       ``s_axi_wready`` are low after the first ``axi_clk`` edge from edge 3 on
+       (edge 3 or 4), and a write can still be accepted at that edge.
      - All AXI readies low after edge 3. A handshake can still complete at edge 3.
        The AXI state is reset from edge 5.
    * - Reset released
      - ``in_ready`` high after edge 5. The earliest row moves at edge 6.
+       ``s_axi_awready`` and ``s_axi_wready`` rise at the first ``axi_clk`` edge
+       from edge 5 on (edge 5 or 6), so the earliest write is accepted at edge 7
+       or 8.
      - AXI readies high after edge 5. The earliest handshake completes at edge 6.
 
 A reset must stay asserted for at least three cycles of its clock to be sure of a
 full reset. A shorter pulse may be missed by the synchronizer or may reset only part
-of the state. Both resets are asserted together at power-up. ``STATUS`` shows the
-core in reset from edge 2 after ``rst_n`` is asserted until edge 4 after it is
-released.
+of the state. Both resets are asserted together at power-up. ``STATUS`` bit 8 is set
+at edge 2 after ``rst_n`` is asserted and cleared at edge 4 after it is released, so
+it reads 1 from edge 3 after the assertion up to edge 4 after the release.
 
 A transfer that completes at edge 3 or earlier is complete at the port, but the
 reset that follows may discard its effect. A row taken at the ingress is lost with
@@ -450,7 +456,8 @@ A core reset alone discards the queued and running jobs, the stored rows, result
 not yet transferred, ``nan_seen``, ``acc_saturated`` and ``DONE``. Row numbering
 starts again from 0 with the first row accepted afterwards. During the core reset
 the AXI target refuses writes by holding ``s_axi_awready`` and ``s_axi_wready`` low,
-and it answers reads. The staged descriptor and ``push_refused`` are kept.
+and it answers reads. The staged descriptor, ``push_refused``, an address or data
+already taken for a write and a response not yet taken are kept.
 
 An AXI reset alone clears the staged descriptor and ``push_refused`` and drops any
 address or data held for a write and any response not yet taken, without a
