@@ -668,7 +668,10 @@ module nashira_rtu_tb;
   endtask
 
   task automatic check_ports_closed(input int hold_cycles);
-    core_step(4);
+    core_step(3);
+    if (in_ready || out_valid)
+      fail("in_ready or out_valid high after edge 3 of a core reset");
+    core_step(1);
     sink_closed = 1'b1;
     for (int cycle = 0; cycle < hold_cycles; cycle++) begin
       core_step(1);
@@ -904,6 +907,190 @@ module nashira_rtu_tb;
     check_idle(case_flags);
   endtask
 
+  // edges of one change of rst_n, edge 1 being the first clk edge that samples it
+  int unsigned reset_origin;
+  int unsigned reset_axi_origin;
+  bit reset_axi_first;
+
+  task automatic drive_core_reset(input logic level, input bit axi_first);
+    @(negedge clk);
+    if (axi_clk == axi_first)
+      @(negedge clk);
+    #(0.3);
+    reset_origin = core_cycle;
+    reset_axi_origin = axi_cycle;
+    reset_axi_first = axi_first;
+    rst_n = level;
+  endtask
+
+  task automatic wait_reset_edge(input int edge_number);
+    while (core_cycle < reset_origin + edge_number)
+      @(negedge clk);
+  endtask
+
+  function automatic int reset_edge_of(input int unsigned axi_index);
+    return 2 * int'(axi_index - reset_axi_origin) - int'(reset_axi_first);
+  endfunction
+
+  function automatic int first_axi_edge(input int edge_number);
+    return edge_number % 2 == int'(reset_axi_first) ? edge_number : edge_number + 1;
+  endfunction
+
+  task automatic read_at_reset_edge(input logic [11:0] address, input int edge_number, output logic [31:0] data);
+    wait_reset_edge(edge_number - 1);
+    data = 32'hxxxxxxxx;
+    if (axi_clk || !s_axi_arready) begin
+      fail($sformatf("no read of %03h can complete at edge %0d of the core reset", address, edge_number));
+      return;
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    if (!s_axi_rvalid || s_axi_rresp !== RESP_OKAY)
+      fail($sformatf("read of %03h at edge %0d of the core reset got no OKAY response", address, edge_number));
+    data = s_axi_rdata;
+    axi_step();
+  endtask
+
+  task automatic expect_in_reset(input int edge_number, input bit asserted, input bit expected);
+    logic [31:0] status;
+    read_at_reset_edge(ADDR_STATUS, edge_number, status);
+    if (status[8] !== expected)
+      fail($sformatf("STATUS read at edge %0d after rst_n %s gives core in reset %b", edge_number, asserted ? "asserted" : "released", status[8]));
+  endtask
+
+  task automatic expect_held_push(input string variant);
+    if (!write_answered || write_response !== RESP_OKAY)
+      fail({"push held through a core reset (", variant, ") did not complete with OKAY"});
+    else if (reset_edge_of(write_edge) != first_axi_edge(5) + 2)
+      fail($sformatf("push held through a core reset (%s) accepted at edge %0d after release, expected %0d", variant, reset_edge_of(write_edge), first_axi_edge(5) + 2));
+  endtask
+
+  // variants 0 and 1 first have a push accepted at the edge at which the write
+  // readies fall, 2 holds the push behind an untaken response, and 3 has its
+  // address taken before the readies fall
+  task automatic held_push_reset(input int variant);
+    logic [31:0] flags;
+    int first_read;
+    int last_accept;
+    bit axi_first;
+    first_read = variant + 1;
+    axi_first = first_read % 2 == 1;
+
+    // both core flags set, two jobs waiting for rows, the next descriptor staged
+    load_case("arith_accumulate");
+    clear_stream();
+    run_jobs(3, 4);
+    wait_outputs();
+    expect_register(ADDR_FLAGS, 32'd3, 32'd3);
+    stage_job(3);
+    push_until_taken(3);
+    push_until_taken(3);
+    stage_job(4);
+    if (variant == 2) begin
+      s_axi_bready = 1'b0;
+      write_register(ADDR_DESC_POINT, case_jobs[4*4+3]);
+    end
+    $display("core reset with a push held, variant %0d", variant);
+    sink_protocol = 1'b0;
+
+    fork
+      begin
+        drive_core_reset(1'b0, axi_first);
+        if (variant == 2) begin
+          wait_reset_edge(6);
+          s_axi_bready = 1'b1;
+        end
+        wait_reset_edge(14);
+        drive_core_reset(1'b1, axi_first);
+      end
+      begin
+        wait (rst_n === 1'b0);
+        for (int read = first_read; read <= first_read + 4; read += 4) begin
+          read_at_reset_edge(ADDR_FLAGS, read, flags);
+          if (flags[1:0] !== (read <= 5 ? 2'd3 : 2'd0))
+            fail($sformatf("FLAGS read at edge %0d of a core reset gives %08h, bits 1 and 0 expected %0d", read, flags, read <= 5 ? 3 : 0));
+        end
+        expect_in_reset(first_read + 8, 1'b1, 1'b1);
+        wait (rst_n === 1'b1);
+        expect_in_reset(first_read, 1'b0, 1'b1);
+        expect_in_reset(first_read + 4, 1'b0, 1'b0);
+      end
+      begin
+        if (variant == 2) begin
+          axi_present_now = 1'b1;
+          axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_TOGETHER);
+        end
+        else begin
+          wait (rst_n === 1'b0);
+          if (variant == 3) begin
+            axi_present_now = 1'b1;
+            axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_ADDRESS_FIRST);
+          end
+          else begin
+            last_accept = first_axi_edge(3);
+            wait_reset_edge(last_accept - 2);
+            axi_present_now = 1'b1;
+            axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_TOGETHER);
+            if (write_response !== RESP_OKAY || reset_edge_of(write_edge) != last_accept)
+              fail($sformatf("push at the edge at which the write readies fall answered %0d at edge %0d, expected OKAY at edge %0d", write_response, reset_edge_of(write_edge), last_accept));
+            axi_present_now = 1'b1;
+            axi_write(ADDR_PUSH, 32'd1, 4'hF, ORDER_TOGETHER);
+          end
+        end
+      end
+      begin
+        wait (rst_n === 1'b0);
+        check_ports_closed(8);
+      end
+    join
+    expect_held_push($sformatf("variant %0d", variant));
+
+    // only the held push is left, and it runs on rows sent after the reset
+    clear_stream();
+    jobs_expected = 0;
+    core_step(4);
+    sink_protocol = 1'b1;
+    queue_job(4);
+    jobs_expected = 1;
+    source_limit = source_count;
+    wait_outputs();
+    check_idle(32'd1);
+  endtask
+
+  // pulse of the minimum three cycles, ports and STATUS at each edge
+  task automatic short_core_reset(input int first_read);
+    int fall;
+    int rise;
+    sink_protocol = 1'b0;
+    drive_core_reset(1'b0, first_read % 2 == 1);
+    fall = first_axi_edge(3);
+    rise = first_axi_edge(8);
+    fork
+      begin
+        wait_reset_edge(3);
+        #(0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        for (int read = first_read; read <= 12; read += 4)
+          expect_in_reset(read, 1'b1, read >= 3 && read <= 7);
+      end
+      begin
+        for (int count = 1; count <= 10; count++) begin
+          wait_reset_edge(count);
+          if (in_ready !== !(count >= 3 && count <= 7))
+            fail($sformatf("in_ready %b after edge %0d of a three-cycle core reset", in_ready, count));
+          if (s_axi_awready !== !(count >= fall && count < rise) || s_axi_wready !== !(count >= fall && count < rise))
+            fail($sformatf("write readies %b%b after edge %0d of a three-cycle core reset", s_axi_awready, s_axi_wready, count));
+        end
+      end
+    join
+    core_step(4);
+    sink_protocol = 1'b1;
+  endtask
+
   task automatic test_core_reset();
     load_case("core_reset_traffic");
     clear_stream();
@@ -948,6 +1135,14 @@ module nashira_rtu_tb;
     core_step(30);
     check_idle(32'd0);
     run_case("core_reset_clean");
+
+    // reads, ports and a held push at each edge of the reset
+    for (int variant = 0; variant < 4; variant++)
+      held_push_reset(variant);
+    for (int first_read = 1; first_read <= 4; first_read++)
+      short_core_reset(first_read);
+    jobs_expected = 0;
+    check_idle(32'd0);
   endtask
 
   task automatic sweep_push(input int job, input int reset_offset);
