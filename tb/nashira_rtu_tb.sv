@@ -850,6 +850,9 @@ module nashira_rtu_tb;
     wait_outputs();
     check_idle(32'd1);
     clear_flags();
+
+    // the only specials lie in columns 0 to 7
+    run_case("arith_lower_special");
   endtask
 
   task automatic test_backpressure();
@@ -867,6 +870,27 @@ module nashira_rtu_tb;
 
     sink_mode = READY_AFTER_VALID;
     run_case("backpressure_wait");
+
+    // the second job of each pair starts on its path before any of its rows is stored
+    load_case("backpressure_late");
+    clear_stream();
+    source_rate = 25;
+    for (int job = 0; job < case_job_count; job += 2) begin
+      for (int index = job; index <= job + 1; index++) begin
+        stage_job(index);
+        queue_job(index);
+        push_until_taken(index);
+        jobs_expected = jobs_expected + 1;
+      end
+      source_limit = source_count - job_rows[job + 1];
+      while (expect_index < job_expect_first[job + 1])
+        core_step(1);
+      core_step(20);
+      source_limit = source_count;
+      wait_outputs();
+    end
+    check_idle(case_flags);
+    source_rate = 100;
   endtask
 
   task automatic test_long_stall();
@@ -1411,6 +1435,23 @@ module nashira_rtu_tb;
     jobs_expected = jobs_expected + 1;
     core_step(40);
     source_limit = source_count;
+    wait_outputs();
+    check_idle(case_flags);
+
+    // after a tile job whose last group is short, rows with no job queued fill the
+    // store and the ingress buffer, 130 rows in all
+    load_case("overrun_fill");
+    clear_stream();
+    run_jobs(0, 0);
+    wait_outputs();
+    queue_job(1);
+    source_limit = source_count;
+    core_step(200);
+    if (source_index - job_rows[0] != 130 || in_ready)
+      fail($sformatf("%0d rows were taken with no job queued, expected 130", source_index - job_rows[0]));
+    stage_job(1);
+    push_until_taken(1);
+    jobs_expected = jobs_expected + 1;
     wait_outputs();
     check_idle(case_flags);
   endtask

@@ -533,6 +533,49 @@ def main():
         jobs, rows = random_case(random.Random(seed))
         write_case(arguments.out, f"random_{seed}", jobs, rows)
 
+    # later cases carry their own seeds, so that a builder added anywhere moves none of them
+    for name, (seed, builder) in LATER_CASES.items():
+        jobs, rows = builder(random.Random(seed))
+        write_case(arguments.out, name, jobs, rows)
+
+
+def arith_lower_special_case(rng):
+    # specials in columns 0 to 7 alone, which the accumulators take in the first cycle of a row
+    rows = random_rows(rng, 6, low=115, high=135)
+    lanes = model.split_lanes(rows[1])
+    lanes[2] = POSITIVE_INFINITY
+    rows[1] = model.join_lanes(lanes)
+    lanes = model.split_lanes(rows[4])
+    lanes[7] = NEGATIVE_NAN
+    rows[4] = model.join_lanes(lanes)
+    return [Job(OP_ACCUMULATE, 0, 6, segment=3, point=8)], rows
+
+
+def overrun_fill_case(rng):
+    # the last group of the transpose holds two rows
+    shapes = [
+        (OP_TRANSPOSE, 0, 18, 1, 1, 0),
+        (OP_REDUCE, 0, 140, 1, 1, 0),
+    ]
+    return mixed_case(rng, shapes)
+
+
+def backpressure_late_case(rng):
+    shapes = [
+        (OP_REDUCE, 0, 20, 1, 1, 0),
+        (OP_REDUCE, 0, 20, 1, 1, 0),
+        (OP_ACCUMULATE, 0, 12, 1, 5, 10),
+        (OP_ACCUMULATE, 0, 12, 1, 5, 10),
+    ]
+    return mixed_case(rng, shapes)
+
+
+LATER_CASES = {
+    "arith_lower_special": (2001, arith_lower_special_case),
+    "overrun_fill": (2002, overrun_fill_case),
+    "backpressure_late": (2003, backpressure_late_case),
+}
+
 
 if __name__ == "__main__":
     main()
