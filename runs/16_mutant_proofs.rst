@@ -81,17 +81,17 @@ the group. The step parity is ``half`` when ``final_part`` is 0 and
      - ``rs_first`` while ``rs_valid``, the rest always
      - abc pdr
      - PASS
-     - 4
+     - 3
    * - ``drain_lane4``
      - ``out_row`` while ``out_valid``, the rest always
      - abc pdr
      - PASS
-     - 30
+     - 24
    * - ``drain_lane0``
      - ``out_row`` while ``out_valid``, the rest always
      - abc pdr
      - PASS
-     - 29
+     - 36
 
 The read controller mutant is proven at the block's ports with no
 assumption. Without the strengthening assertions, ``abc pdr`` and
@@ -132,5 +132,6 @@ Each block also has a deliberately visible mutation that the script must
 fail: ``transpose_visible`` (``rs_first`` from ``in_first[1]``, FAIL after 3
 cycles), ``drain_visible`` (the upper column also loads with the lower
 half and in stalls, FAIL after 9), and ``read_visible`` (only the value loaded at a job's start
-is inverted, FAIL after 33). The whole run of 12 proofs takes 433 s and ends
-with ``PASS mutant_proofs``.
+is inverted, FAIL after 19 cycles, a length that varies between runs because
+PDR's counterexamples are not the shortest). The whole run of 12 proofs at
+commit 7c42fac took 505 s and ended with ``PASS mutant_proofs``.

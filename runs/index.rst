@@ -278,3 +278,13 @@ parasitics.
      - 0
      - 13,205
      - 15_rev1_eco_form
+   * - proofs of four surviving mutants
+     - 7c42fac
+     - 4 of 4 proven, 3 of them under stated conditions at the block's ports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16_mutant_proofs
