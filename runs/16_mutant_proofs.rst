@@ -94,7 +94,7 @@ the group. The step parity is ``half`` when ``final_part`` is 0 and
      - 36
 
 The read controller mutant is proven at the block's ports with no
-assumption. Without the strengthening assertions, ``abc pdr`` and
+assumption beyond the model above. Without the strengthening assertions, ``abc pdr`` and
 ``&scorr`` with ``abc pdr`` each stopped undecided at their 1,200 s limit.
 
 The other three are visible at their block's ports and the runs that show it
