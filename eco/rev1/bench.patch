@@ -1,5 +1,5 @@
---- a/tb/nashira_rtu_tb.sv	2026-12-22 06:04:37.385052770 +0000
-+++ b/tb/nashira_rtu_tb.sv	2026-12-22 06:04:37.387672482 +0000
+--- a/tb/nashira_rtu_tb.sv
++++ b/tb/nashira_rtu_tb.sv
 @@ -246,14 +246,19 @@
    endfunction
  
@@ -91,7 +91,7 @@
    endtask
  
    task automatic run_case(input string name);
-@@ -815,11 +838,11 @@
+@@ -818,11 +841,11 @@
      wait_outputs();
      check_idle(32'd1);
      write_register(ADDR_FLAGS, 32'd2);
@@ -106,7 +106,7 @@
  
      load_case("arith_accumulate");
      clear_stream();
-@@ -827,11 +850,11 @@
+@@ -830,11 +853,11 @@
      wait_outputs();
      check_idle(32'd3);
      axi_write(ADDR_FLAGS, 32'd3, 4'h0, ORDER_TOGETHER);
@@ -121,7 +121,7 @@
  
      // clears land while events keep arriving, so the flag must end set
      load_case("arith_events");
-@@ -1067,7 +1090,7 @@
+@@ -1286,7 +1309,7 @@
      expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
      expect_register(12'h003, ID_VALUE, 32'hFFFFFFFF);
      axi_read(ADDR_CONFIG, data, response);
@@ -130,7 +130,7 @@
        fail($sformatf("CONFIG reads %08h", data));
      expect_register(ADDR_DESC_CTRL, 32'd0, 32'hFFFFFFFF);
      expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
-@@ -1244,6 +1267,246 @@
+@@ -1480,6 +1503,246 @@
      check_idle(case_flags);
    endtask
  
@@ -377,7 +377,7 @@
    // main
  
    string test_name;
-@@ -1269,6 +1532,7 @@
+@@ -1505,6 +1768,7 @@
      jobs_expected = 0;
      pushes_accepted = 0;
      clears_written = 0;
@@ -385,7 +385,7 @@
      push_gap = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1287,7 +1551,14 @@
+@@ -1523,7 +1787,14 @@
        "back_to_back": run_case("back_to_back");
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
