@@ -1281,6 +1281,7 @@ module nashira_rtu_tb;
     logic [1:0] response;
     bit aligned;
     bit full_refused;
+    int single_row_jobs [3] = '{3, 8, 11};
 
     // reset values and read-only registers
     expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
@@ -1408,6 +1409,23 @@ module nashira_rtu_tb;
     check_idle(32'd0);
     run_jobs(12, 12);
     wait_outputs();
+    check_idle(case_flags);
+
+    // DONE past 1024 jobs, from one staged descriptor pushed again and again
+    // (jobs 3, 8 and 11 of the case share the single-row REDUCE descriptor)
+    load_case("back_to_back");
+    stage_job(3);
+    for (int batch = 0; batch < 2; batch++) begin
+      clear_stream();
+      for (int count = 0; count < 550; count++) begin
+        queue_job(single_row_jobs[count % 3]);
+        source_limit = source_count;
+        push_until_taken(3);
+        jobs_expected = jobs_expected + 1;
+      end
+      wait_outputs();
+      expect_register(ADDR_DONE, jobs_expected, 32'hFFFFFFFF);
+    end
     check_idle(case_flags);
   endtask
 
