@@ -121,7 +121,7 @@
  
      // clears land while events keep arriving, so the flag must end set
      load_case("arith_events");
-@@ -1286,7 +1309,7 @@
+@@ -1287,7 +1310,7 @@
      expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
      expect_register(12'h003, ID_VALUE, 32'hFFFFFFFF);
      axi_read(ADDR_CONFIG, data, response);
@@ -130,7 +130,7 @@
        fail($sformatf("CONFIG reads %08h", data));
      expect_register(ADDR_DESC_CTRL, 32'd0, 32'hFFFFFFFF);
      expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
-@@ -1480,6 +1503,246 @@
+@@ -1498,6 +1521,246 @@
      check_idle(case_flags);
    endtask
  
@@ -377,7 +377,7 @@
    // main
  
    string test_name;
-@@ -1505,6 +1768,7 @@
+@@ -1523,6 +1786,7 @@
      jobs_expected = 0;
      pushes_accepted = 0;
      clears_written = 0;
@@ -385,7 +385,7 @@
      push_gap = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1523,7 +1787,14 @@
+@@ -1541,7 +1805,14 @@
        "back_to_back": run_case("back_to_back");
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
