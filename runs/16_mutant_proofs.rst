@@ -135,3 +135,80 @@ half and in stalls, FAIL after 9), and ``read_visible`` (only the value loaded a
 is inverted, FAIL after 19 cycles, a length that varies between runs because
 PDR's counterexamples are not the shortest). The whole run of 12 proofs at
 commit 7c42fac took 505 s and ended with ``PASS mutant_proofs``.
+
+Seed 2, mutant 100
+------------------
+
+The mutant sits at ``rtl/rtu_bank.sv`` line 57: ``reset`` stuck at 0 as the
+condition of ``if (reset) begin``, in the logic of ``read_request`` of
+``g_bank[6]`` only. The copy's ``read_request`` thus loads ``read_enable``
+under ``advance`` in a reset too, while ``read_done`` and
+``macro_write_enable`` keep their reset. Proof ``bank_read_request`` compares
+``read_data``, the bank's one output, in every cycle.
+
+- The block is ``rtu_bank`` with its macro as RTL: ``rtu_sram_128x64`` and
+  the macro's behavioural model, whose 128 words of 64 bits become flops
+  before flattening. Every word starts from the value of its twin, like the
+  other flops. The macro's clock gates become load enables like the rest, so
+  ``macro_clk`` is taken as ``clk``, which it is in ``nashira_rtu``.
+- The bank's assertion ``write_read_apart`` is dropped, not assumed. The
+  model reads the old word when an address is written and read at one edge,
+  the same in both copies.
+- One assumption on the inputs: in the last cycle of a reset (``reset``
+  high, low in the next cycle) ``advance`` is high and ``read_enable`` is
+  low. The copy's ``read_request`` then leaves the reset at 0 like the
+  original's. A read that the copy issues earlier in the reset only reloads
+  the macro output. ``read_done`` is held at 0 through the reset, and after
+  it rises only at an edge that also reads the macro, so the stray data is
+  never captured.
+
+The assumption is proven one level up, in ``bank_reset_end``: the core reset
+sequence ``rtu_reset``, ``rtu_egress`` and ``rtu_read_ctrl`` wired as in
+``nashira_rtu``, every other input of theirs free, with the same clock gate
+model. It asserts that in the last cycle of ``core_ctrl_reset``, ``advance``
+bits 1 and 2 are high and no bit of ``bank_read_enable`` is set, for every
+bank. ``rst_n`` is sampled once a cycle, is low in the first four cycles so
+that the synchronizer starts from a reset rather than from an arbitrary
+pulse, and is never sampled low in one cycle alone. That last condition is
+within the Nashira-RTU interface (section Resets), which asks for three
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - engine
+     - result
+     - time (s)
+   * - ``bank_read_request``
+     - abc pdr
+     - PASS, frame 5
+     - 52
+   * - ``bank_read_request_strict``, without the assumption
+     - abc pdr
+     - FAIL, 4 cycles: a one-cycle reset issues a read, the copy's
+       ``read_request`` survives it and the copy captures that read
+     - 54
+   * - ``bank_visible``, ``read_done`` also ignores reset
+     - abc pdr
+     - FAIL, 3 cycles: the copy captures in the cycle after a reset
+     - 57
+   * - ``bank_reset_end``
+     - abc pdr
+     - PASS, frame 11
+     - 3
+   * - ``bank_reset_end_pulse``, ``rst_n`` low in one cycle allowed
+     - abc pdr
+     - FAIL, 12 to 16 cycles between runs: the pulse gives a one-cycle
+       ``core_ctrl_reset`` in which the read of a step taken before it is
+       still issued
+     - 4
+
+So the mutant cannot be seen at the bank's output after a reset that the
+interface allows. After a reset pulse shorter than that, the bank's
+``read_data`` can differ; whether that difference reaches the ports was not
+examined, and the interface allows such a pulse to reset only part of the
+state. The proofs start, like the others, in a cycle of reset with any state
+equal in both copies. The cycles before the first reset, when the
+synchronizer holds an arbitrary value, are outside all of them. The whole run
+of 17 proofs took 720 s and ended with ``PASS mutant_proofs``.

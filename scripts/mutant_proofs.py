@@ -54,6 +54,74 @@ read_group_last = {
     ],
 }
 
+# in g_bank[6] only, read_request ignores reset and keeps its functional next value
+bank_read_request = {
+    "rtu_bank.sv": [
+        ("      read_request <= 1'b0;\n", "      if (advance)\n        read_request <= read_enable;\n"),
+    ],
+}
+
+# in the last cycle of a reset the read side advances and issues no read
+bank_reset_end = """  logic reset_end_open;
+
+  always @(posedge clk)
+    reset_end_open <= reset & (!advance | read_enable);
+
+  always @* assume (!reset_end_open || reset);
+"""
+
+# the assumption checked where reset, advance and read_enable are made: the core reset
+# sequence, the egress and the read controller wired as in nashira_rtu, every other input
+# free. the check starts once rst_n has been sampled low for four cycles, so that the
+# synchronizer holds no pulse from the arbitrary state before
+def reset_end_harness(pulse):
+    lines = ["module miter (", "  input logic clk,", "  input logic rst_n", ");", ""]
+    lines += [f"  (* anyseq *) logic {width}{name};" for width, name in (
+        ("", "direct_valid"), ("[511:0] ", "direct_row"), ("", "direct_job_last"),
+        ("", "pack_valid"), ("[511:0] ", "pack_row"), ("", "pack_job_last"),
+        ("", "accum_valid"), ("[511:0] ", "accum_row"), ("", "accum_job_last"), ("", "out_ready"),
+        ("", "head_valid"), ("[1:0] ", "head_op"), ("", "head_transpose"), ("[2:0] ", "head_stride"),
+        ("[15:0] ", "head_rows"), ("[15:0] ", "head_segment"), ("[6:0] ", "head_point"),
+        ("[9:0] ", "stored_rows"), ("", "buffer_active"), ("", "downstream_active"))]
+    lines += ["  logic port_reset;", "  logic ctrl_reset;", "  logic [7:0] advance;", "  logic [7:0] bank_read_enable;", "",
+              "  rtu_reset u_core_reset (.clk (clk), .reset_n (rst_n), .port_reset (port_reset), .ctrl_reset (ctrl_reset), .mute ());",
+              "",
+              "  rtu_egress u_egress (.clk (clk), .scan_en (1'b0), .port_reset (port_reset), .ctrl_reset (ctrl_reset),",
+              "    .direct_valid (direct_valid), .direct_row (direct_row), .direct_job_last (direct_job_last),",
+              "    .pack_valid (pack_valid), .pack_row (pack_row), .pack_job_last (pack_job_last),",
+              "    .accum_valid (accum_valid), .accum_row (accum_row), .accum_job_last (accum_job_last),",
+              "    .out_valid (), .out_ready (out_ready), .out_data (), .advance (advance), .job_done ());",
+              "",
+              "  rtu_read_ctrl u_read_ctrl (.clk (clk), .scan_en (1'b0), .reset (ctrl_reset), .advance (advance[0]),",
+              "    .head_valid (head_valid), .head_op (head_op), .head_transpose (head_transpose), .head_stride (head_stride),",
+              "    .head_rows (head_rows), .head_segment (head_segment), .head_point (head_point), .pop (),",
+              "    .stored_rows (stored_rows), .release_valid (), .release_rows (),",
+              "    .buffer_active (buffer_active), .downstream_active (downstream_active),",
+              "    .bank_read_enable (bank_read_enable), .bank_read_address (), .network_setting_enable (), .network_valid (),",
+              "    .network_tag (), .network_enable (), .buffer_valid (), .buffer_tile (), .buffer_half (), .buffer_emit (),",
+              "    .buffer_paced (), .buffer_slot_enable (), .buffer_path (), .buffer_point (), .buffer_first (),",
+              "    .buffer_close (), .buffer_job_last ());",
+              "",
+              "  reg [2:0] age = 3'd0;",
+              "  reg [1:0] sampled = 2'b00;",
+              "  reg reset_end_open;",
+              "",
+              "  always @(posedge clk) begin",
+              "    if (age != 3'd7)",
+              "      age <= age + 3'd1;",
+              "    sampled <= {sampled[0], rst_n};",
+              "    reset_end_open <= ctrl_reset & (!advance[1] | !advance[2] | (bank_read_enable != 8'd0));",
+              "  end",
+              "",
+              "  always @* begin",
+              "    if (age < 3'd4)",
+              "      assume (!rst_n);"]
+    if not pulse:
+        lines += ["    // rst_n is never sampled low in one cycle alone", "    assume (!(sampled == 2'b10 && rst_n));"]
+    lines += ["    if (age >= 3'd5)", "      assert (!reset_end_open || ctrl_reset);", "  end", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
 scorr_pdr = "abc &get; &scorr; &put; pdr"
 
 proofs = {
@@ -110,6 +178,31 @@ proofs = {
             "!original.active || !original.tile"
             " || (mutant.group_last == (original.group_last ^ !(original.final_part == 2'd0 ? original.half : original.part[0])))",
         ],
+    },
+    "bank_read_request": {
+        "top": "rtu_bank", "edits": bank_read_request, "models": ["fakeregfile_128x64.v"],
+        "assertions": "drop", "assume": bank_reset_end,
+        "qualified": {}, "expect": "pass",
+    },
+    "bank_read_request_strict": {
+        "top": "rtu_bank", "edits": bank_read_request, "models": ["fakeregfile_128x64.v"],
+        "assertions": "drop",
+        "qualified": {}, "expect": "fail",
+    },
+    "bank_visible": {
+        "top": "rtu_bank", "models": ["fakeregfile_128x64.v"],
+        "edits": {"rtu_bank.sv": [bank_read_request["rtu_bank.sv"][0],
+                                  ("      read_done <= 1'b0;\n", "      if (advance)\n        read_done <= read_request;\n")]},
+        "assertions": "drop", "assume": bank_reset_end,
+        "qualified": {}, "expect": "fail",
+    },
+    "bank_reset_end": {
+        "top": "rtu_reset, rtu_egress, rtu_read_ctrl", "harness": reset_end_harness(False),
+        "assertions": "drop", "expect": "pass",
+    },
+    "bank_reset_end_pulse": {
+        "top": "rtu_reset, rtu_egress, rtu_read_ctrl", "harness": reset_end_harness(True),
+        "assertions": "drop", "expect": "fail",
     },
     "read_visible": {
         "top": "rtu_read_ctrl",
@@ -186,6 +279,8 @@ def miter(proof, folder):
     lines += ["", "  // functional mode, reset in the first cycle"]
     if "reset" in names:
         lines.append("  initial assume (reset);")
+    if "assume" in proof:
+        lines += ["", proof["assume"].rstrip("\n")]
     lines += ["", "  always @* begin"]
     if "scan_en" in names:
         lines.append("    assume (!scan_en);")
@@ -226,14 +321,24 @@ def flop_enables(text, proof):
     wires = []
     extra = ["  cell $initstate $pair$initstate\n    connect \\Y $pair$first\n  end\n"]
     wires.append("  wire $pair$first\n")
+    # the words of a mapped memory carry a number of their own in each copy
+    twins = {}
+    for name in replacements:
+        if name.startswith("$flatten\\original."):
+            key = re.sub(r"(\$memory\\.*)\$\d+$", r"\1", name.replace("$flatten\\original.", "", 1))
+            if key in twins:
+                fail(f"two original flops named {key}")
+            twins[key] = name
+    matched = set()
     pairs = 0
     checks = 0
     for name in list(replacements):
         if not name.startswith("$flatten\\mutant."):
             continue
-        partner = name.replace("$flatten\\mutant.", "$flatten\\original.", 1)
-        if partner not in replacements:
+        partner = twins.get(re.sub(r"(\$memory\\.*)\$\d+$", r"\1", name.replace("$flatten\\mutant.", "", 1)))
+        if partner is None or partner in matched:
             fail(f"no original flop for {name}")
+        matched.add(partner)
         cell_type, content = replacements[name]
         width = re.search(r"parameter \\WIDTH (\d+)", content).group(1)
         partner_width = re.search(r"parameter \\WIDTH (\d+)", replacements[partner][1]).group(1)
@@ -268,10 +373,8 @@ def flop_enables(text, proof):
                      f"    connect \\A {fresh}\n    connect \\B {partner_state}\n"
                      f"    connect \\S $pair$first\n    connect \\Y {state}\n  end\n")
         pairs += 1
-    for name in replacements:
-        if name.startswith("$flatten\\original."):
-            if name.replace("$flatten\\original.", "$flatten\\mutant.", 1) not in replacements:
-                fail(f"no mutated flop for {name}")
+    if len(matched) != len(twins):
+        fail(f"{len(twins) - len(matched)} original flops without a mutated twin")
     pieces = []
     position = 0
     for name, match in sorted(cells.items(), key=lambda item: item[1].start()):
@@ -326,15 +429,23 @@ def lemmas(body, proof):
 def prepare(name, proof, folder):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "rtu_clock_gate.sv").write_text(gate_model)
-    copies = mutated_copies(proof, folder)
-    miter(proof, folder)
+    if "harness" in proof:
+        copies = []
+        tops = " ".join(f"--top {block}" for block in proof["top"].split(", "))
+        (folder / "miter.sv").write_text(proof["harness"])
+    else:
+        copies = mutated_copies(proof, folder)
+        tops = f"--top {proof['top']} --top {proof['top']}_mutant"
+        miter(proof, folder)
     sources = [str(path) for path in sorted((root / "rtl").glob("*.sv")) if path.name != "rtu_clock_gate.sv"]
     sources += [str(folder / "rtu_clock_gate.sv")] + [str(path) for path in copies]
-    top = proof["top"]
-    script = (f"read_slang --top {top} --top {top}_mutant {' '.join(sources)}; "
+    sources += [str(root / "models" / name) for name in proof.get("models", [])]
+    # a macro model's memory becomes one flop for each word
+    memories = "memory -nomap; memory_map; " if proof.get("models") else ""
+    script = (f"read_slang {tops} {' '.join(sources)}; "
               f"chformal {'-remove' if proof.get('assertions') == 'drop' else '-assert2assume'}; "
               f"read_verilog -formal -sv {folder / 'miter.sv'}; "
-              "hierarchy -top miter; proc; flatten; hierarchy -top miter; opt_clean; "
+              f"hierarchy -top miter; proc; {memories}flatten; hierarchy -top miter; opt_clean; "
               f"write_rtlil {folder / 'flat.il'}")
     result = subprocess.run(["yosys", "-q", "-l", str(folder / "prepare.log"), "-p", script],
                             capture_output=True, text=True)
