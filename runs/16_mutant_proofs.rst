@@ -1,8 +1,8 @@
-Proofs of four surviving mutants
+Proofs of five surviving mutants
 ================================
 
-Four mutants survive the mutants check of the frozen design in two draws, the
-default seed and seed 4. A bench test cannot be written for a mutant that no
+Five mutants survive the mutants check of the frozen design in three draws, the
+default seed and seeds 2 and 4. A bench test cannot be written for a mutant that no
 input sequence can show at the ports, so each was put to a sequential
 equivalence proof instead. ``scripts/mutant_proofs.py`` makes the mutated copy
 of the block from ``rtl/`` by exact text substitution (it stops if a text is

@@ -278,9 +278,9 @@ parasitics.
      - 0
      - 13,205
      - 15_rev1_eco_form
-   * - proofs of four surviving mutants
-     - 7c42fac
-     - 4 of 4 proven, 3 of them under stated conditions at the block's ports
+   * - proofs of five surviving mutants
+     - b42e131
+     - 5 of 5 proven, 4 of them under stated conditions at the block's ports
      - 
      - 
      - 
