@@ -805,6 +805,14 @@ module nashira_rtu_tb;
         if (gap != tile_cycles(stride))
           fail($sformatf("stride %0d, %0d rows: tile %0d took %0d cycles, expected %0d", stride, job_rows[job], tile - 1, gap, tile_cycles(stride)));
       end
+
+      // a job of the same path follows with no wait for the drain, only the cycle
+      // in which the sequencer takes it from the queue
+      if (job > 0 && int'(case_jobs[4*(job-1)][10:8]) == stride) begin
+        gap = int'(accept_cycle[first] - accept_cycle[first - 16]);
+        if (gap > tile_cycles(stride) + 1)
+          fail($sformatf("stride %0d, %0d rows: the job started %0d cycles after the last tile of the job before", stride, job_rows[job], gap));
+      end
       $display("stride %0d, %0d rows: %0d tiles", stride, job_rows[job], job_out_count[job] / 16);
     end
   endtask
