@@ -91,7 +91,7 @@
    endtask
  
    task automatic run_case(input string name);
-@@ -818,11 +841,11 @@
+@@ -826,11 +849,11 @@
      wait_outputs();
      check_idle(32'd1);
      write_register(ADDR_FLAGS, 32'd2);
@@ -106,7 +106,7 @@
  
      load_case("arith_accumulate");
      clear_stream();
-@@ -830,11 +853,11 @@
+@@ -838,11 +861,11 @@
      wait_outputs();
      check_idle(32'd3);
      axi_write(ADDR_FLAGS, 32'd3, 4'h0, ORDER_TOGETHER);
@@ -121,7 +121,7 @@
  
      // clears land while events keep arriving, so the flag must end set
      load_case("arith_events");
-@@ -1287,7 +1310,7 @@
+@@ -1295,7 +1318,7 @@
      expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
      expect_register(12'h003, ID_VALUE, 32'hFFFFFFFF);
      axi_read(ADDR_CONFIG, data, response);
@@ -130,7 +130,7 @@
        fail($sformatf("CONFIG reads %08h", data));
      expect_register(ADDR_DESC_CTRL, 32'd0, 32'hFFFFFFFF);
      expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
-@@ -1498,6 +1521,246 @@
+@@ -1506,6 +1529,246 @@
      check_idle(case_flags);
    endtask
  
@@ -377,7 +377,7 @@
    // main
  
    string test_name;
-@@ -1523,6 +1786,7 @@
+@@ -1531,6 +1794,7 @@
      jobs_expected = 0;
      pushes_accepted = 0;
      clears_written = 0;
@@ -385,7 +385,7 @@
      push_gap = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1541,7 +1805,14 @@
+@@ -1549,7 +1813,14 @@
        "back_to_back": run_case("back_to_back");
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();
