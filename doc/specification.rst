@@ -437,8 +437,11 @@ The result path of a job is its op together with its read mode, so ``REDUCE`` on
 rows and ``REDUCE`` on tiles are different paths. The three result paths reach the
 output select with different latencies. When a job's path differs from the previous
 job's, its first read waits until every earlier read has passed the output select.
-Jobs with the same path follow each other with no gap. Rows of the next job are
-written into the store while the sequencer waits.
+Jobs with the same path follow each other without waiting for the earlier reads.
+The sequencer takes one cycle to take the next job from the queue, so with that
+job's rows already stored its first tile leaves one tile time and one cycle after
+the last tile of the job before.
+Rows of the next job are written into the store while the sequencer waits.
 
 Throughput
 ~~~~~~~~~~
