@@ -288,3 +288,13 @@ parasitics.
      - 
      - 
      - 16_mutant_proofs
+   * - release 1.3.1 run, clean rebuild from an export
+     - e4c7207 (release check at the same commit)
+     - sign-off of both configurations, own scripts, release check
+     - +68.3 frozen, +68.9 change (sign-off)
+     - 0
+     - +8.1 frozen, +8.0 change (fast, sign-off)
+     - 
+     - 0 (13 DRC draws of runs/14, GDS equal)
+     - 13,205
+     - 17_release_1_3_1

@@ -20,29 +20,25 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.3, signed off; release 1.3.1 in progress.** The layout in use is
-that of release 1.3 (commit 096ce8f, runs/14), revision 1 of the block. Main now
-keeps it as an ECO on the frozen design. The sources on main build release 1.2
-(revision 0), the frozen design, and `eco/rev1/` holds the change: patches of
-the RTL, reference model, testbench and cases, which `make` applies to a copy
-in `build/rev1/src`, and the scripts that patch the new netlist onto the
+**Release 1.3 signed off; release 1.3.1 run made, release check pending.** The block's silicon is that of release 1.3, revision 1,
+kept on main as an ECO on the frozen design. The sources on main build release
+1.2 (revision 0), the frozen design, and `eco/rev1/` holds the change: patches
+of the RTL, reference model, testbench and cases, which `make` applies to a
+copy in `build/rev1/src`, and the scripts that patch the new netlist onto the
 release 1.2 spares and route the changed nets on the frozen final database.
 Revision 1 adds `FLAGS` bit 2 (`push_refused`) and `CONFIG` [23:16]
 (`REVISION`, 1) to the AXI4-Lite target.
 
-A working build at commit fd3ccd0 (runs/15) built the frozen design from empty
-and the change on it. The frozen design's database, DEF and netlist equal
-release 1.2's byte for byte, and the change's fixed and final databases, DEF
-and netlist, and its GDS with dates blanked, equal release 1.3's. On that build
-`signoff run` gave SIGNOFF PASS on `signoff/nashira_rtu.toml` (the frozen
-design, 29 checks) and on `signoff/nashira_rtu_rev1.toml` (the change, 30
-checks, `frozen` and the goals among them), and the own scripts passed on both
-databases. `make ci` took 868 s in a fresh clone with an empty environment.
-
-Release 1.3.1 is not made yet. Still open for it: the tests for the surviving
-mutants and for two core-reset cases (mutant draws listed below), the one clean
-run from a `git archive` export with `--record` and `--release` on both
-configurations, and the tag.
+The release 1.3.1 run (runs/17) exported commit e4c7207 with `git archive`,
+with no history, and built both designs there from an empty build folder with
+`make signoff SIGNOFF_ARGS=--record`. `signoff run` gave SIGNOFF PASS on `signoff/nashira_rtu.toml` (the
+frozen design, 28 checks) and on `signoff/nashira_rtu_rev1.toml` (the change,
+29 checks, `frozen` and the goals among them), with the same figures as
+release 1.3, so `runs/signoff.csv` did not change and e4c7207 also records
+them. The own scripts passed on both databases. The frozen design's database,
+DEF and netlist equal release 1.2's byte for byte, and the change's fixed and
+final databases, DEF and netlist, and its GDS with dates blanked, equal release
+1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 was started after the run, and its result is not yet recorded, so the tag `v1.3.1` is not made yet.
 
 | release | commit | what it holds |
 |---|---|---|
@@ -50,6 +46,7 @@ configurations, and the tag.
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
+| 1.3.1 | e4c7207 (run and release check), tagged `v1.3.1` on the commit that records them | the silicon of release 1.3, kept as an ECO in `eco/rev1/` on the frozen release 1.2 sources and built from an export with no history; bench tests for the surviving mutants and for two core-reset cases, and proofs for the mutants that no port shows |
 
 A fresh clone shows no tags, so the commit is the reference.
 
@@ -70,6 +67,17 @@ Release 1.3 against release 1.2 (runs/14):
 | DRC windows checked on the final GDS | 51 of 252 | 252 of 252, in 13 draws |
 | CI from a fresh clone | 767 s | 939 s, beside a release run's base build |
 
+Release 1.3.1 against release 1.3 (runs/17):
+
+| aim | release 1.3 | release 1.3.1 |
+|---|---|---|
+| frozen design's RTL, bench and flow on main against 9a9ee6c | the change in `rtl/`, `tb/`, `tests/cases/` | equal, but the new tests in `tb/` and three new cases |
+| history needed to build | yes | no: the run was made from an export |
+| sign-off configurations | one, with `[frozen]` | the block's and the change's, both SIGNOFF PASS |
+| change's final DEF, netlist and GDS against release 1.3 | | equal byte for byte (the GDS with dates blanked), so the 13 DRC draws stand |
+| mutant survivors with neither a test nor a proof (default, `--seed 2` to `4`) | 2 + 4, draws 3 and 4 not run | 0: six killed, six proved (three of the proofs on conditions read in the RTL) |
+| CI from a fresh clone | 939 s | 1,756 s and 1,913 s, each beside the release run on one host; not measured on a quiet host |
+
 Closed:
 
 - The register-map change of release 1.3 in the specification, the
@@ -84,9 +92,19 @@ Closed:
   testbench keeps every case and check of release 1.2, with the expected
   `FLAGS` and `CONFIG` values changed where the change alters them, and its
   `regs` run goes on to the refused-push checks (runs/14 lists each changed
-  line). 12 runs pass on the RTL and in gate simulation of the synthesized
-  and final netlists, with 100% line and 99.3% branch coverage and 30 of 30
-  and 18 of 20 mutants caught.
+  line). For release 1.3.1 the frozen bench gained tests inside its existing
+  runs: `FLAGS`, `STATUS` and the ports at each edge of a core reset, a push
+  held in the write channel through a core reset, an accumulation whose only
+  specials are in the lower half, the store fill after a short last tile
+  group, a row job loaded before its rows, `DONE` past 1,024 jobs, and the
+  start of a same-path job (runs/17). The 12 runs pass on the RTL and in gate
+  simulation of the synthesized and final netlists of both designs, with
+  100% line and 99.3% branch coverage and 30 of 30 and 18 of 20 mutants
+  caught in the default draw.
+- The surviving mutants of the default draw and of `--seed 2` to `4`: six
+  are killed by the new tests, and the six that no port shows in a bench run
+  have equivalence proofs (runs/16, runs/17), three of them resting on
+  conditions read in the RTL (listed below).
 - The fix in metal alone: the registers that changed found by simulating the
   base layout's netlist against the new synthesis, their cones cut at nets
   that the base has and proved by SAT, the rest mapped onto spare kinds, the
@@ -132,21 +150,20 @@ Open, and the known limits of this release:
   (integration notes, section Hand-off constraints and timing models). The
   separate shortest clock-to-output arc relies on OpenSTA keeping two arcs
   that differ only in `sdf_cond`; other timing tools were not tried.
-- Mutant survivors on the frozen design's bench (runs/15), with no new
-  test yet: the default draw leaves two, a drain clock gate's enable held on
-  and the sequencer's last-group flag inverted, which reading the RTL suggests
-  no port can see, though neither is proved (runs/08, runs/13); `--seed 2`
-  leaves four (`done_count` bit 10, `port_reset` of the core reset stuck at 0,
-  a bank's reset of `read_request`, `path_wait` of the read control);
-  `--seed 3` leaves two (`special_lower` of the accumulator, `group_rows`
-  bit 1); `--seed 4` leaves three (`odd_pending` in the transpose buffer,
-  `load_ready` of row jobs, the drain gate's `advance`). Every draw meets the
-  command's bars. The bench also lacks a `FLAGS` read between edges 1 and 5 of
-  a core reset and a push held in the write channel when the core reset is
-  asserted.
-- The release 1.3.1 run is not made: no clean run from an export, no
-  `--record` or `--release` run, no tag. Release 1.3 (096ce8f) stays the
-  signed-off release.
+- Six mutants survive the bench in the draws of release 1.3.1 (runs/17),
+  each with a proof that no port shows it (runs/16). Three of the proofs
+  rest on conditions read in the RTL and not proven: the drain's upper gate
+  enable (default draw and `--seed 4`) compares the accumulator's row only
+  while it is valid and assumes the accumulator's row spacing, which the
+  bench asserts in every run, and the transpose buffer's `odd_pending`
+  (`--seed 4`) compares `rs_first` only while `rs_valid`. The proof of a
+  bank's `read_request` reset (`--seed 2`) holds for core resets of two
+  cycles or more, within the interface's three. The proofs run outside CI
+  and `make signoff`.
+- The specification said that jobs of one path follow with no gap; the
+  frozen design takes one cycle more than a tile time at each such
+  boundary, and the specification (section Job order) now states that
+  cycle. The design is unchanged.
 - A refusal and a clear at one edge cannot reach the target, which accepts one
   write an edge; the bench tests them on back-to-back writes, and the logic's
   priority for the refusal rests on the review and the model (design review
@@ -186,7 +203,8 @@ release 1.2 layout, so its layout keeps the release 1.2 cells.
 Figures are from the release 1.3 run (runs/14) on the final database built in
 a fresh clone at commit 5d4939a, except where a row names another run.
 Figures that rest on the register files' typical-only model are marked as
-estimates.
+estimates. The release 1.3.1 run (runs/17) rebuilt the same databases byte for byte
+from an export of e4c7207 and gave the same sign-off figures.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -222,6 +240,23 @@ Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with
 pytest, and GNU make. `build/` holds every generated file and is never
 committed.
 
+## Building
+
+Each design builds from the checked-out files alone, with no git command, so
+an export of a commit (`git archive`) builds as well as a clone. Copy the
+locked limits in beside the sources, make `build/` a link to an empty folder
+on a fast disk if the checkout's disk is small, and run:
+
+| to build | command | result |
+|---|---|---|
+| the frozen design, release 1.2 | `make final views image` | `build/nashira_rtu/7_final.odb`, `.def`, `.v`, `.gds`, views in `build/nashira_rtu/views` |
+| revision 1, the release's silicon | `make rev1-final rev1-views rev1-image` | `build/rev1/nashira_rtu/7_final.*` and the hand-off views in `build/rev1/nashira_rtu/views`; builds the frozen design first |
+| the release | `make signoff SIGNOFF_ARGS=--record` | both designs, `signoff run` on both configurations, the own scripts on both databases |
+
+On 15 cores at 8 threads the frozen design takes about 70 minutes and
+revision 1 about 20 more; the whole `make signoff` took about 16,000 s in the
+release 1.3.1 run (runs/17).
+
 ## Commands
 
 | command | what it does |
@@ -238,6 +273,7 @@ committed.
 | `scripts/cell_breakdown.tcl`, `scripts/hold_paths.tcl` | cells by kind (spares apart) and hold buffers by cause, on the final database (for release 1.3 with `SYNTH_DATABASE` set to the base's synthesis) |
 | `scripts/fix_paths.tcl` | setup and hold of the registers that the fix rewires, at both corners, on the change's or the frozen layout |
 | `scripts/gds_digest.py` | SHA-256 of a GDS stream with its dates blanked, to compare layouts written at different times |
+| `python3 scripts/mutant_proofs.py`, `python3 formal/round_overflow.py` | the equivalence proofs of the mutants that no port shows in a bench run, each with a deliberately visible mutation that must fail, in `build/mutant_proofs` and `build/formal` (SymbiYosys, about 12 minutes in all) |
 | `scripts/drc_windows.py` | the windows that each draw of the `drc` check covered, on the die's 14 x 18 grid, and the ones that no draw reached |
 
 `THREADS` sets the thread count of the stages through placement and
@@ -246,19 +282,18 @@ run). On one host the clock tree at 4 and 8 threads gave the same database
 byte for byte (runs/10), and global routing at 8 and 10 threads gave the same
 route (runs/08); on another host the clock tree differs (runs/08, correction).
 
-`make ci` (what `.ci/run` calls) took 868 s in a fresh clone at commit fd3ccd0,
-run with the environment emptied but for the tools' paths (`env -i`), while
-both designs' sign-off ran on the same host ("ci: 11 passed, 0 failed",
-runs/15). Before that it took 939 s with an empty HOME at commit 8a47676, while a first release 1.3 run built its base on the same
-host: the flow through global placement 826 s, detailed placement 94 s more, with the bench, coverage
-and mutants (438 s) beside the flow ("ci: 8 passed, 0 failed"). The commits
-after it change no input of `make ci` but `scripts/check_floorplan.tcl`, whose
-change touches only spare flops that a fix has wired up, and none is on the
-placement that CI checks. Release 1.2 measured 767 s on a quieter host (runs/13).
-A first try with every environment variable but the tools' paths removed
-(`env -i`) stopped in synthesis, with ABC waiting on its input for 35 minutes,
-and was ended by hand; its cause was not found (runs/13). `make signoff` from an
-empty folder took 8,168 s on 15 cores, 4,642 s of it the base (runs/14).
+`make ci` (what `.ci/run` calls) passed twice in fresh clones of commit
+e4c7207 with an empty HOME and the environment emptied but for the tools'
+paths ("ci: 11 passed, 0 failed"), in 1,756 s and 1,913 s, each while the
+release 1.3.1 run's placement or routing shared the host (runs/17). The flow
+through global placement took most of it, 1,556 and 1,688 s against 826 s in
+the measurement of release 1.3, whose flow inputs are the same; the whole
+`make ci` took 868 s at fd3ccd0 and 939 s at 8a47676 (runs/15, runs/14), and
+767 s for release 1.2 on a quieter host (runs/13). No measurement of release
+1.3.1 on a quiet host was made, so the aim of 1,200 s is not shown by this
+run. A try with the system's own `PATH` alone stopped at once, because the
+system Python refuses `pip install` (runs/17). `make signoff` from an empty
+folder took about 16,000 s on 15 cores in the release 1.3.1 run.
 
 `signoff/pending` holds one row of the project's own, `aim:masks`: the fix
 changes M1 to M6 and V1 to V5, against the aim of M4 and below; every check of
