@@ -145,7 +145,12 @@ ran on both databases, fault cases included: six of the eight had passed on each
 Release check
 -------------
 
-``signoff run --release`` on both configurations was started at e4c7207 in the export folder, each with its own ``--out``; its result is not recorded here.
+``signoff run --release`` on both configurations was started at e4c7207 in
+the export folder, each with its own ``--out`` and 7 jobs, while the own
+scripts still ran. The host ran out of memory and the kernel stopped both
+commands (exit 137, "Out of memory: Killed process") after their first checks
+had passed, and two Verilator builds with them. A second try with 5 jobs each
+was started after the first, and its result is not recorded here.
 
 Files on main that differ from 9a9ee6c
 --------------------------------------

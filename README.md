@@ -38,7 +38,7 @@ release 1.3, so `runs/signoff.csv` did not change and e4c7207 also records
 them. The own scripts passed on both databases. The frozen design's database,
 DEF and netlist equal release 1.2's byte for byte, and the change's fixed and
 final databases, DEF and netlist, and its GDS with dates blanked, equal release
-1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 was started after the run, and its result is not yet recorded, so the tag `v1.3.1` is not made yet.
+1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 has not passed yet: a first try, run beside the own scripts, was stopped by the host running out of memory after its first checks, and a second was started with fewer jobs. Until it passes, release 1.3 (096ce8f) stays the signed-off release and the tag `v1.3.1` is not made.
 
 | release | commit | what it holds |
 |---|---|---|
