@@ -44,7 +44,7 @@ then the own scripts with their fault cases on both databases.
      - 1,701 and 1,692
      - 
    * - own scripts, both databases side by side
-     - not recorded
+     - 1,300 (to the end of ``make signoff``)
      - 
 
 Global placement and routing ran beside two CI measurements and six mutant
@@ -140,7 +140,14 @@ the setup aim of 60 ps among them.
      - 30 of 30, 18 of 20
 
 The figures are those of runs/14 and runs/15. ``scripts/own_checks.sh`` then
-ran on both databases, fault cases included: six of the eight had passed on each when this was written; the result of the rest is not recorded here.
+ran on both databases, fault cases included: seven of eight passed on each. ``run_faults`` reported "not caught:
+idle_ratio_free_flops" on both, because the Verilator build of that fault
+case was stopped by the host running out of memory when the first release
+check was started beside it (its log: "FAIL idle_ratio: verilator build
+failed", and the kernel's "Out of memory: Killed process ... (verilator_bin)").
+So ``make signoff`` ended with exit 2 after 17,088 s, and that case is not
+shown to be caught by this run. It was started again on its own on both
+databases; its result is not recorded here.
 
 Release check
 -------------

@@ -35,7 +35,7 @@ with no history, and built both designs there from an empty build folder with
 frozen design, 28 checks) and on `signoff/nashira_rtu_rev1.toml` (the change,
 29 checks, `frozen` and the goals among them), with the same figures as
 release 1.3, so `runs/signoff.csv` did not change and e4c7207 also records
-them. The own scripts passed on both databases. The frozen design's database,
+them. The own scripts passed seven of eight on both databases: the fault case of the idle-power script was not seen caught, because its simulation build was stopped when the host ran out of memory (runs/17), so `make signoff` ended with an error. The frozen design's database,
 DEF and netlist equal release 1.2's byte for byte, and the change's fixed and
 final databases, DEF and netlist, and its GDS with dates blanked, equal release
 1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 has not passed yet: a first try, run beside the own scripts, was stopped by the host running out of memory after its first checks, and a second was started with fewer jobs. Until it passes, release 1.3 (096ce8f) stays the signed-off release and the tag `v1.3.1` is not made.
@@ -254,7 +254,7 @@ on a fast disk if the checkout's disk is small, and run:
 | the release | `make signoff SIGNOFF_ARGS=--record` | both designs, `signoff run` on both configurations, the own scripts on both databases |
 
 On 15 cores at 8 threads the frozen design takes about 70 minutes and
-revision 1 about 20 more; the whole `make signoff` took about 16,000 s in the
+revision 1 about 20 more; the whole `make signoff` took 17,088 s in the
 release 1.3.1 run (runs/17).
 
 ## Commands
@@ -293,7 +293,7 @@ the measurement of release 1.3, whose flow inputs are the same; the whole
 1.3.1 on a quiet host was made, so the aim of 1,200 s is not shown by this
 run. A try with the system's own `PATH` alone stopped at once, because the
 system Python refuses `pip install` (runs/17). `make signoff` from an empty
-folder took about 16,000 s on 15 cores in the release 1.3.1 run.
+folder took 17,088 s on 15 cores in the release 1.3.1 run.
 
 `signoff/pending` holds one row of the project's own, `aim:masks`: the fix
 changes M1 to M6 and V1 to V5, against the aim of M4 and below; every check of
