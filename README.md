@@ -46,7 +46,7 @@ final databases, DEF and netlist, and its GDS with dates blanked, equal release
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
-| 1.3.1 | e4c7207 (run and release check), tagged `v1.3.1` on the commit that records them | the silicon of release 1.3, kept as an ECO in `eco/rev1/` on the frozen release 1.2 sources and built from an export with no history; bench tests for the surviving mutants and for two core-reset cases, and proofs for the mutants that no port shows |
+| 1.3.1, not yet released | e4c7207 (run; release check not yet passed, no tag) | the silicon of release 1.3, kept as an ECO in `eco/rev1/` on the frozen release 1.2 sources and built from an export with no history; bench tests for the surviving mutants and for two core-reset cases, and proofs for the mutants that no port shows |
 
 A fresh clone shows no tags, so the commit is the reference.
 
