@@ -146,8 +146,11 @@ case was stopped by the host running out of memory when the first release
 check was started beside it (its log: "FAIL idle_ratio: verilator build
 failed", and the kernel's "Out of memory: Killed process ... (verilator_bin)").
 So ``make signoff`` ended with exit 2 after 17,088 s, and that case is not
-shown to be caught by this run. It was started again on its own on both
-databases; its result is not recorded here.
+shown to be caught by this run. It was run again on its own in the export
+folder after ``make signoff``: on the frozen design's placement it gave "idle
+ratio 47.71% (limit 15%)" and "CAUGHT idle_ratio_free_flops"; the run for
+revision 1 (which plants the same fault in the same frozen placement, with the
+patched sources) had not finished when this was written.
 
 Release check
 -------------

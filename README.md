@@ -35,7 +35,7 @@ with no history, and built both designs there from an empty build folder with
 frozen design, 28 checks) and on `signoff/nashira_rtu_rev1.toml` (the change,
 29 checks, `frozen` and the goals among them), with the same figures as
 release 1.3, so `runs/signoff.csv` did not change and e4c7207 also records
-them. The own scripts passed seven of eight on both databases: the fault case of the idle-power script was not seen caught, because its simulation build was stopped when the host ran out of memory (runs/17), so `make signoff` ended with an error. The frozen design's database,
+them. The own scripts passed seven of eight on both databases: the fault case of the idle-power script was not seen caught, because its simulation build was stopped when the host ran out of memory (runs/17), so `make signoff` ended with an error; run again alone, that case was caught on the frozen design, and its run for revision 1 is not finished. The frozen design's database,
 DEF and netlist equal release 1.2's byte for byte, and the change's fixed and
 final databases, DEF and netlist, and its GDS with dates blanked, equal release
 1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 has not passed yet: a first try, run beside the own scripts, was stopped by the host running out of memory after its first checks, and a second was started with fewer jobs. Until it passes, release 1.3 (096ce8f) stays the signed-off release and the tag `v1.3.1` is not made.
