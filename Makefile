@@ -172,7 +172,7 @@ signoff: final rev1-views rev1-image
 	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_rev1.log; \
 	[ $$frozen_status -eq 0 ] && [ $$rev1_status -eq 0 ]
 	@scripts/own_checks.sh > $(SIGNOFF_LOGS)/own.log 2>&1 & frozen=$$!; \
-	BUILD=$(REV1_BUILD) REV1_SOURCES=$(REV1_SOURCES) scripts/own_checks.sh > $(SIGNOFF_LOGS)/own_rev1.log 2>&1 & rev1=$$!; \
+	BUILD=$(REV1_BUILD) REV1_SOURCES=$(REV1_SOURCES) DESIGN_NAME=$(DESIGN)_rev1 scripts/own_checks.sh > $(SIGNOFF_LOGS)/own_rev1.log 2>&1 & rev1=$$!; \
 	wait $$frozen; frozen_status=$$?; wait $$rev1; rev1_status=$$?; \
 	echo "frozen design:"; cat $(SIGNOFF_LOGS)/own.log; echo "revision 1:"; cat $(SIGNOFF_LOGS)/own_rev1.log; \
 	[ $$frozen_status -eq 0 ] && [ $$rev1_status -eq 0 ]

@@ -12,6 +12,8 @@ register files' clocks (release 1.1), held on the requirements and the changed p
 of the plan alone; the cases that it worked through and found sound are listed
 after the table. Rows R13-1 to R13-5 cover the register-map change of release 1.3
 (specification, section Revisions), made in metal alone on the release 1.2 layout.
+Row R131-1 is a fault of the AXI reset found after release 1.3 and mended in
+revision 1 for release 1.3.1, in metal on the same layout.
 ``REVISION`` is a constant and needs
 no row of its own, and test=regs reads it. Bench runs are named by
 their test argument, and flow items by the check or the record in ``runs/`` that
@@ -369,6 +371,35 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        takes from its trace of the chain.
      - scan shift simulation on the final netlist (``scripts/scan_shift.sh``)
      - The shift simulation passes through all eight chains on the fixed netlist, chains 0 and 1 of 1,452 flops (``runs/14_release_1_3.rst``).
+   * - R131-1
+     - A write and a read answered but not taken when an AXI reset of three
+       ``axi_clk`` cycles begins. Cleared with the control state at edge 5,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high through edge 4, the first
+       edge after the release, so a master reset with the target and holding its
+       readies high takes a B and an R handshake for requests that the reset
+       dropped, and a master that requests in the first cycle after the release
+       takes the stale response as its own. With both resets held for three
+       cycles at power-up, both valids are unknown after the first edge after
+       the release.
+     - serious
+     - The response valids, their responses and the held address and write data
+       are port flops, reset while the port reset is asserted, so they are low
+       after edge 3 with the readies. The staged descriptor and the toggles stay
+       on the control reset, so a write accepted at edge 3 is still performed and
+       only its response is dropped, as the Nashira-RTU interface (section
+       Resets) states. Revision 1 carries the mend; the frozen design keeps the
+       fault.
+     - test=axi_reset (both responses held across AXI resets of three and four
+       cycles, the next requests in the first cycle after the release and eight
+       cycles later, each B and R handshake counted against the requests
+       accepted since the release), the four-state reset check at three cycles
+       (``scripts/sim_reset_x.sh``)
+     - On the revision 1 RTL, test=axi_reset passes with the mend and fails
+       without it (response valid high after edge 3, and a B and an R
+       handshake with no request accepted since the release). The four-state
+       reset check finds no unknown output on revision 1, and 12 unknown
+       samples on the frozen design, which keeps the fault (listed in
+       ``signoff/pending``).
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

@@ -104,8 +104,9 @@ in mid-traffic, and what the ports do then is given in the Nashira-RTU interface
        ``s_axi_wready`` low until the core is out of reset. The staged descriptor
        and ``push_refused`` are kept.
    * - ``axi_rst_n``
-     - Every AXI ready low after the third ``axi_clk`` edge, high again after the
-       fifth edge after release. The staged descriptor, ``push_refused``, a held
+     - Every AXI ready, ``s_axi_bvalid`` and ``s_axi_rvalid`` low after the third
+       ``axi_clk`` edge, and the readies high again after the fifth edge after
+       release. The staged descriptor, ``push_refused``, a held
        address or data and an untaken response are dropped.
      - Rows keep moving on both streams, and queued jobs run to completion.
 
@@ -476,7 +477,10 @@ interface, sections Register map and Flags). Release 1.2 reads 0 in ``CONFIG``
 [23:16], so software tells the two apart by reading ``CONFIG`` once after reset
 and taking bits [23:16] as the revision. A driver that posts pushes through a
 bridge that merges write responses reads ``FLAGS`` after the batch's merged
-response and clears bit 2 by writing 4 to ``FLAGS`` with byte strobe 0 set.
+response and clears bit 2 by writing 4 to ``FLAGS`` with byte strobe 0 set. The flag
+does not tell which push was refused, and each later job of the batch takes the rows
+meant for the refused one, so a batch holds no more pushes than the queue places free
+before it (4 less the ``STATUS`` queue level).
 
 The cells, their places, the fill, the pins, the outline and the ports are those of
 release 1.2, and so are the base layers, M7, the chip grid on M8 and M9 and the vias

@@ -158,8 +158,9 @@ Streams
 A row moves on a stream at a rising edge of ``clk`` at which valid and ready are both
 high. The block places no rule on how the sender drives ``in_valid``. Once the block
 raises ``out_valid`` it keeps it high, with ``out_data`` unchanged, until the row has
-been taken. While ``out_valid`` is low, ``out_data`` keeps its last value, and it is
-undefined until the first row after power-up has been sent.
+been taken. While ``out_valid`` is low, ``out_data`` keeps its last value, except at
+edge 3 of a core reset, at which it may change. It is undefined until the first row
+after power-up has been sent.
 
 With no back-pressure the block accepts one row per cycle. Outside a core reset,
 ``in_ready`` falls only when the row store is full, which happens when rows wait for
@@ -187,7 +188,7 @@ other has arrived, and the write is accepted at the edge at which the later of t
 two handshakes completes. Its effect on the registers is made at that edge.
 ``s_axi_bvalid`` rises in the next cycle and stays high until ``s_axi_bready``. After
 a handshake on AW or W, that channel's ready stays low until the write's response has
-been taken.
+been taken, and rises at that edge outside a reset.
 
 Reads
 ~~~~~
@@ -195,7 +196,7 @@ Reads
 A read is accepted at the AR handshake. The data returned is the register's value
 just before that edge. ``s_axi_rvalid`` rises in the next cycle with the data and
 stays high until ``s_axi_rready``. ``s_axi_arready`` stays low until the response has
-been taken.
+been taken, and rises at that edge outside a reset.
 
 Responses
 ~~~~~~~~~
@@ -352,7 +353,7 @@ Status
        leaves the queue when the sequencer takes it as its running job, which it
        does as soon as it has started every read of the job before.
    * - ``STATUS`` core in reset
-     - 1 while the core domain's ports are held closed by its reset sequence.
+     - 1 during a core reset, at the edges given in section Resets.
    * - ``DONE``
      - Jobs completed since the last core reset, modulo 2^32.
 
@@ -432,8 +433,8 @@ the reset port is sampled at its new level (edge 1).
        edge 3. The core is reset from edge 5. ``s_axi_awready`` and
        ``s_axi_wready`` are low after the first ``axi_clk`` edge from edge 3 on
        (edge 3 or 4), and a write can still be accepted at that edge.
-     - All AXI readies low after edge 3. A handshake can still complete at edge 3.
-       The AXI state is reset from edge 5.
+     - All AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` low after edge 3. A
+       handshake can still complete at edge 3. The AXI state is reset from edge 5.
    * - Reset released
      - ``in_ready`` high after edge 5. The earliest row moves at edge 6.
        ``s_axi_awready`` and ``s_axi_wready`` rise at the first ``axi_clk`` edge
@@ -459,9 +460,9 @@ the AXI target refuses writes by holding ``s_axi_awready`` and ``s_axi_wready`` 
 and it answers reads. The staged descriptor, ``push_refused``, an address or data
 already taken for a write and a response not yet taken are kept.
 
-An AXI reset alone clears the staged descriptor and ``push_refused`` and drops any
-address or data held for a write and any response not yet taken, without a
-response. Queued jobs run to completion, rows keep moving on both streams, and
+An AXI reset alone drops any address or data held for a write and any response not
+yet taken, without a response, at edge 3, and clears the staged descriptor and
+``push_refused`` at edge 5. Queued jobs run to completion, rows keep moving on both streams, and
 ``nan_seen``, ``acc_saturated`` and ``DONE`` keep their values.
 
 Neither reset alone creates a push or a clear, and an AXI reset never loses a push or

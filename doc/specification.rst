@@ -439,8 +439,8 @@ output select with different latencies. When a job's path differs from the previ
 job's, its first read waits until every earlier read has passed the output select.
 Jobs with the same path follow each other without waiting for the earlier reads.
 The sequencer takes one cycle to take the next job from the queue, so with that
-job's rows already stored its first tile leaves one tile time and one cycle after
-the last tile of the job before.
+job's rows already stored its first tile leaves at most one tile time and one cycle
+after the last tile of the job before.
 Rows of the next job are written into the store while the sequencer waits.
 
 Throughput
@@ -631,8 +631,9 @@ Each reset port is an asynchronous, active-low input. In its own domain,
 ``rtu_sync`` samples it through two plain flops and gives ``reset_sync``. Two more
 flops give a copy delayed by one cycle and ``reset_late``, which is ``reset_sync``
 delayed by two cycles. The port flops (``in_ready`` and ``out_valid`` in the core
-domain, the AXI readies in the AXI domain) are reset while ``reset_sync`` or either
-delayed copy is asserted. All other control state is reset synchronously by
+domain; in the AXI domain the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid``
+with their responses, and the held address and write data) are reset while
+``reset_sync`` or either delayed copy is asserted. All other control state is reset synchronously by
 ``reset_late``, and datapath registers have no reset. The port reset includes the
 one-cycle copy so that a ``reset_sync`` pulse of a single cycle cannot reopen the
 ports while ``reset_late`` is still clearing the state behind them. A port
@@ -683,9 +684,10 @@ with ``STATUS`` showing the core in reset. The staged descriptor registers and
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-An AXI reset holds the AXI readies low and clears the staged descriptor,
-``push_refused``, any held address or write data, any pending response and the AXI
-side of both toggles. Jobs already queued run to completion and their rows keep
+An AXI reset takes the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` low after
+edge 3 and keeps them low while it lasts, so any held address or write data and any
+pending response are dropped there, without a response. It clears the staged
+descriptor, ``push_refused`` and the AXI side of both toggles from edge 5. Jobs already queued run to completion and their rows keep
 flowing, and ``nan_seen``, ``acc_saturated`` and ``DONE`` keep their values.
 
 Crossings

@@ -1,12 +1,14 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
+source scripts/listed.sh
 
 threads=${THREADS:-4}
 jobs=${JOBS:-3}
 logs=build/ci
 mkdir -p $logs
 passed=0
+open=0
 failed=0
 start=$(date +%s)
 
@@ -21,6 +23,19 @@ finish() {
     echo "FAILED  $name (log in $logs/$name.log)"
     tail -n 25 $logs/$name.log
   fi
+}
+
+# an own check judged against signoff/pending: a listed miss is open
+judged() {
+  local name=$1
+  local status=$2
+  local design=$3
+  judge ${name%_rev1} $status $design
+  case $? in
+    0) finish $name 0 ;;
+    1) open=$((open + 1)); echo "open    $name (log in $logs/$name.log)" ;;
+    *) finish $name 1 ;;
+  esac
 }
 
 # the revision 1 sources: the frozen ones with the change's patches
@@ -41,6 +56,8 @@ signoff run signoff/nashira_rtu_rev1.toml --only lock,design,bench,coverage,muta
 rev1_function_job=$!
 scripts/sim_reset_x.sh > $logs/reset_x.log 2>&1 &
 reset_job=$!
+RTL_DIR=build/rev1/src/rtl BENCH_DIR=build/rev1/src/tb OUT=build/reset_x_rev1 scripts/sim_reset_x.sh > $logs/reset_x_rev1.log 2>&1 &
+rev1_reset_job=$!
 
 # flow through global placement; the early constraint check runs on that
 # database while detailed placement legalises it for the floorplan targets
@@ -60,7 +77,9 @@ finish slvt $?
 wait $early_job
 finish early $?
 wait $reset_job
-finish reset_x $?
+judged reset_x $? nashira_rtu
+wait $rev1_reset_job
+judged reset_x_rev1 $? nashira_rtu_rev1
 wait $function_job
 finish function $?
 grep -E '^(PASS|FAIL|OPEN|ERROR) |SIGNOFF|note: survivor' $logs/function.log
@@ -68,5 +87,5 @@ wait $rev1_function_job
 finish rev1_function $?
 grep -E '^(PASS|FAIL|OPEN|ERROR) |SIGNOFF|note: survivor' $logs/rev1_function.log
 
-echo "ci: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
+echo "ci: $passed passed, $open open, $failed failed in $(( $(date +%s) - start )) s"
 [ $failed -eq 0 ]

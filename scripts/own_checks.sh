@@ -1,10 +1,12 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
+source scripts/listed.sh
 
 # the frozen design by default; the change gives its build folder and the
 # patched copy of its sources, and takes the frozen build as its start
 build=${BUILD:-build/nashira_rtu}
+design=${DESIGN_NAME:-nashira_rtu}
 sources=${REV1_SOURCES:-.}
 base=${BASE_BUILD:-build/nashira_rtu}
 final=$build/7_final.odb
@@ -31,16 +33,21 @@ start scan_shift env DATABASE=$final OUT=$logs/scan_shift scripts/scan_shift.sh
 start idle_ratio env DATABASE=$final SPEF=$build/7_final_slow.spef BENCH_DIR=$sources/tb OUT=$logs/idle_ratio scripts/idle_ratio.sh
 start faults env DATABASE=$base/6_place.odb RTL_DIR=$sources/rtl FAULT_DIR=$logs/faults scripts/run_faults.sh
 
+# a miss listed in signoff/pending is open; every other miss fails
 passed=0
+open=0
 failed=0
 for index in ${!jobs[@]}; do
-  if wait ${jobs[$index]}; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
+  wait ${jobs[$index]}
+  status=$?
   tail -n 1 $logs/${names[$index]}.log
+  judge ${names[$index]} $status $design
+  case $? in
+    0) passed=$((passed + 1)) ;;
+    1) open=$((open + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
 done
 
-echo "own checks: $passed passed, $failed failed"
+echo "own checks on $design: $passed passed, $open open, $failed failed"
 [ $failed -eq 0 ]

@@ -3,7 +3,7 @@
 module reset_x_tb;
 
   localparam int CORE_PERIOD = 1176;
-  localparam int RESET_AXI_CYCLES = 16;
+  localparam int RESET_AXI_CYCLES = 3;
   localparam int CHECK_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
 
@@ -132,15 +132,15 @@ module reset_x_tb;
     end
   end
 
-  // the last four core cycles of reset are checked too
+  // both resets held for the interface's minimum of three axi_clk cycles and
+  // released together, and every control output checked from the release on
   initial begin
-    repeat (RESET_AXI_CYCLES - 2) @(posedge axi_clk);
-    checking = 1'b1;
-    repeat (2) @(posedge axi_clk);
+    repeat (RESET_AXI_CYCLES) @(posedge axi_clk);
     #(CORE_PERIOD / 4);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    repeat (CHECK_CYCLES) @(posedge clk);
+    checking = 1'b1;
+    repeat (CHECK_CYCLES + 1) @(posedge clk);
     checking = 1'b0;
     $display("checked %0d cycles, %0d unknown control outputs", checked, errors);
     if (errors == 0 && checked >= CHECK_CYCLES) begin

@@ -121,7 +121,103 @@
  
      // clears land while events keep arriving, so the flag must end set
      load_case("arith_events");
-@@ -1295,7 +1318,7 @@
+@@ -1212,6 +1235,82 @@
+     expect_register(ADDR_STATUS, 32'd0, 32'hFFFFFFFF);
+   endtask
+ 
++  // responses taken from an AXI release on: a B or R handshake needs a write
++  // or a read accepted after the release and not yet answered
++  bit response_watch;
++  int watch_aw;
++  int watch_w;
++  int watch_ar;
++  int watch_b;
++  int watch_r;
++
++  always @(negedge axi_clk) begin
++    if (response_watch) begin
++      if (s_axi_bvalid && s_axi_bready) begin
++        watch_b = watch_b + 1;
++        if (watch_b > watch_aw || watch_b > watch_w)
++          fail($sformatf("write response %0d taken after an AXI reset with %0d addresses and %0d data accepted", watch_b, watch_aw, watch_w));
++      end
++      if (s_axi_rvalid && s_axi_rready) begin
++        watch_r = watch_r + 1;
++        if (watch_r > watch_ar)
++          fail($sformatf("read response %0d taken after an AXI reset with %0d reads accepted", watch_r, watch_ar));
++      end
++      if (s_axi_awvalid && s_axi_awready)
++        watch_aw = watch_aw + 1;
++      if (s_axi_wvalid && s_axi_wready)
++        watch_w = watch_w + 1;
++      if (s_axi_arvalid && s_axi_arready)
++        watch_ar = watch_ar + 1;
++    end
++  end
++
++  // a write and a read answered but not taken when an AXI reset begins; the
++  // master is reset with the target, holds both readies high from the
++  // release on, and makes its next requests after idle cycles
++  task automatic held_response_reset(input int hold_cycles, input int idle_cycles);
++    logic [31:0] data;
++    logic [1:0] response;
++    $display("AXI reset of %0d cycles with both responses held, next request %0d cycles after the release", hold_cycles, idle_cycles);
++    write_register(ADDR_DESC_CTRL, 32'h00000211);
++    s_axi_bready = 1'b0;
++    s_axi_rready = 1'b0;
++    axi_write(ADDR_DESC_ROWS, 32'h00000066, 4'hF, ORDER_TOGETHER);
++    axi_read(ADDR_DESC_CTRL, data, response);
++    if (!s_axi_bvalid || !s_axi_rvalid)
++      fail("write and read responses not held before the AXI reset");
++    #(0.2);
++    axi_rst_n = 1'b0;
++    for (int edge_number = 1; edge_number <= hold_cycles; edge_number++) begin
++      axi_step();
++      if (edge_number >= 3 && (s_axi_bvalid || s_axi_rvalid))
++        fail($sformatf("response valid high after edge %0d of an AXI reset", edge_number));
++    end
++    #(0.2);
++    axi_rst_n = 1'b1;
++    watch_aw = 0;
++    watch_w = 0;
++    watch_ar = 0;
++    watch_b = 0;
++    watch_r = 0;
++    response_watch = 1'b1;
++    s_axi_bready = 1'b1;
++    s_axi_rready = 1'b1;
++    repeat (idle_cycles) axi_step();
++    axi_present_now = 1'b1;
++    axi_write(ADDR_DESC_ROWS, 32'h00000100 + idle_cycles, 4'hF, ORDER_TOGETHER);
++    if (write_response !== RESP_OKAY)
++      fail($sformatf("write after an AXI reset with held responses answered %0d", write_response));
++    axi_read(ADDR_DESC_CTRL, data, response);
++    if (response !== RESP_OKAY || data !== 32'd0)
++      fail($sformatf("DESC_CTRL read after an AXI reset with held responses gives %08h, response %0d", data, response));
++    expect_register(ADDR_DESC_ROWS, 32'h00000100 + idle_cycles, 32'hFFFFFFFF);
++    axi_step();
++    response_watch = 1'b0;
++    if (watch_b != 1 || watch_r != 2)
++      fail($sformatf("after an AXI reset with held responses: %0d write and %0d read responses taken, expected 1 and 2", watch_b, watch_r));
++  endtask
++
+   task automatic test_axi_reset();
+     logic [31:0] value;
+ 
+@@ -1281,6 +1380,12 @@
+     if (jobs_expected != value + 1)
+       fail("job after the shortest AXI reset was not counted");
+     check_idle(case_flags);
++
++    // responses held across a reset of the minimum and of one cycle more
++    for (int hold = AXI_RESET_SHORTEST; hold <= AXI_RESET_SHORTEST + 1; hold++)
++      for (int idle = 0; idle <= 8; idle += 8)
++        held_response_reset(hold, idle);
++    check_idle(case_flags);
+   endtask
+ 
+   task automatic test_regs();
+@@ -1295,7 +1400,7 @@
      expect_register(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
      expect_register(12'h003, ID_VALUE, 32'hFFFFFFFF);
      axi_read(ADDR_CONFIG, data, response);
@@ -130,7 +226,7 @@
        fail($sformatf("CONFIG reads %08h", data));
      expect_register(ADDR_DESC_CTRL, 32'd0, 32'hFFFFFFFF);
      expect_register(ADDR_DESC_ROWS, 32'd0, 32'hFFFFFFFF);
-@@ -1506,6 +1529,246 @@
+@@ -1506,6 +1611,246 @@
      check_idle(case_flags);
    endtask
  
@@ -377,7 +473,7 @@
    // main
  
    string test_name;
-@@ -1531,6 +1794,7 @@
+@@ -1531,6 +1876,7 @@
      jobs_expected = 0;
      pushes_accepted = 0;
      clears_written = 0;
@@ -385,7 +481,7 @@
      push_gap = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1549,7 +1813,14 @@
+@@ -1549,7 +1895,14 @@
        "back_to_back": run_case("back_to_back");
        "core_reset": test_core_reset();
        "axi_reset": test_axi_reset();

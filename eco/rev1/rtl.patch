@@ -1,5 +1,4 @@
 diff --git a/rtl/rtu_csr.sv b/rtl/rtu_csr.sv
-index 52f7d17..6215ea3 100644
 --- a/rtl/rtu_csr.sv
 +++ b/rtl/rtu_csr.sv
 @@ -56,6 +56,7 @@ module rtu_csr #(
@@ -57,3 +56,16 @@ index 52f7d17..6215ea3 100644
        default: read_mapped = 1'b0;
      endcase
    end
+@@ -276,9 +285,10 @@ module rtu_csr #(
+     s_axi_rdata <= read_data;
+   end
+ 
+-  // response and holding state
++  // response and holding state, port flops: cleared from edge 3 of an AXI
++  // reset with the readies, so no response is offered after edge 3
+   always_ff @(posedge axi_clk) begin
+-    if (ctrl_reset) begin
++    if (port_reset) begin
+       aw_held <= 1'b0;
+       w_held <= 1'b0;
+       s_axi_bvalid <= 1'b0;
