@@ -47,7 +47,9 @@ endef
 
 .PHONY: synth floorplan pdn scan gpl place early clean ci signoff
 
-SYNTH_RUN = mkdir -p $(BUILD)/tmp && export TMPDIR=$(abspath $(BUILD))/tmp && \
+# ABC stops on its input when TMPDIR is long and TERM is unset, as in CI, so
+# synthesis keeps its temporary files in a short folder under /tmp
+SYNTH_RUN = mkdir -p $(BUILD)/tmp && export TMPDIR=$$(mktemp -d /tmp/synth.XXXXXX) && \
 	$(ORFS) clean_synth && $(ORFS) synth && \
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v && \
 	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb && \
