@@ -482,6 +482,13 @@ does not tell which push was refused, and each later job of the batch takes the 
 meant for the refused one, so a batch holds no more pushes than the queue places free
 before it (4 less the ``STATUS`` queue level).
 
+Revision 1 as kept on main, for release 1.3.1, also resets ``s_axi_bvalid``,
+``s_axi_rvalid``, their responses and the held address and write data with the AXI
+readies, so that they are low after edge 3 of an AXI reset (section Resets). Its
+metal fix does not pass sign-off yet, so release 1.3 is the released layout, and the
+rest of this section describes it. ``REVISION`` reads 1 in both, so software cannot
+tell them apart by the registers.
+
 The cells, their places, the fill, the pins, the outline and the ports are those of
 release 1.2, and so are the base layers, M7, the chip grid on M8 and M9 and the vias
 V6 to V8. The fix changes M1 to M6 and the vias V1 to V5, as the sign-off check of
@@ -526,8 +533,8 @@ Revision 1 is kept as an ECO on the frozen design. The repository's sources buil
 release 1.2 (``make final``), and ``eco/rev1/`` holds the change as patches and
 scripts that ``make rev1-views`` applies to a copy and runs on the frozen final
 database. A checkout or an export of the release commit builds both, with no
-history. Built in that form, the change's final DEF, netlist and GDS (dates
-blanked) equal those of release 1.3.
+history. Built in that form at commit e4c7207, the change's final DEF, netlist and
+GDS (dates blanked) equal those of release 1.3.
 
 What sign-off leaves out
 ------------------------

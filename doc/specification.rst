@@ -1272,6 +1272,11 @@ revision 0.
      - 1
      - release 1.2, changed in metal alone
      - ``FLAGS`` [2] ``push_refused`` and ``CONFIG`` [23:16] ``REVISION`` added
+   * - 1.3.1 (not released)
+     - 1
+     - release 1.2, changed in metal alone
+     - as release 1.3; ``s_axi_bvalid`` and ``s_axi_rvalid`` low after edge 3 of an
+       AXI reset (section Reset sequence)
 
 The chip's driver posts pushes through a bridge that merges write responses, so it
 cannot see the SLVERR of each push. It reads ``FLAGS`` once for each batch of pushes
@@ -1304,7 +1309,8 @@ patch the new netlist onto the spares, route the changed nets and mend them. Its
 final database, GDS and hand-off views are written to ``build/rev1/nashira_rtu``,
 and ``signoff/nashira_rtu_rev1.toml`` signs it off with the same limits, a
 ``[frozen]`` table that starts from the frozen design's final database, and its
-own goals. Built in this form, revision 1 has the layout of release 1.3.
+own goals. Built in this form at commit e4c7207, revision 1 has the layout of
+release 1.3; with the AXI reset mend it is release 1.3.1, not yet released.
 
 Risks
 -----

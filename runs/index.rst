@@ -298,3 +298,13 @@ parasitics.
      - 0 (13 DRC draws of runs/14, GDS equal)
      - 13,205
      - 17_release_1_3_1
+   * - AXI response valids mended in revision 1, clean rebuild from an export
+     - bf0f903
+     - sign-off of both configurations: frozen PASS, revision 1 FAIL
+     - +68.3 frozen, +68.3 change (sign-off)
+     - 0
+     - +8.1 frozen, -10.5 change (fast, sign-off, from the port ``s_axi_araddr[3]``)
+     - 
+     - 0 on the draw of 51 windows; 1 net open (``s_axi_araddr[3]``)
+     - 13,205 (no cell changed)
+     - 18_release_1_3_1_axi_reset

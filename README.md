@@ -20,25 +20,39 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.3 signed off; release 1.3.1 run made, release check pending.** The block's silicon is that of release 1.3, revision 1,
-kept on main as an ECO on the frozen design. The sources on main build release
-1.2 (revision 0), the frozen design, and `eco/rev1/` holds the change: patches
-of the RTL, reference model, testbench and cases, which `make` applies to a
-copy in `build/rev1/src`, and the scripts that patch the new netlist onto the
+**Release 1.3 signed off. Revision 1 on main carries a mend of the AXI reset
+whose metal fix fails sign-off in five checks, so no release 1.3.1 is made.**
+The sources on main build release 1.2 (revision 0), the frozen design, and
+`eco/rev1/` holds revision 1 as an ECO on it: patches of the RTL, reference
+model, testbench and cases, which `make` applies to a copy in
+`build/rev1/src`, and the scripts that patch the new netlist onto the
 release 1.2 spares and route the changed nets on the frozen final database.
 Revision 1 adds `FLAGS` bit 2 (`push_refused`) and `CONFIG` [23:16]
-(`REVISION`, 1) to the AXI4-Lite target.
+(`REVISION`, 1) to the AXI4-Lite target, as in release 1.3, and on main it
+also resets `s_axi_bvalid`, `s_axi_rvalid`, their responses and the held
+write halves with the AXI readies, so that they are low after edge 3 of an
+AXI reset (interface, section Resets). Release 1.2, release 1.3's silicon
+and the frozen design keep those flops on the late reset (known fault,
+below).
 
-The release 1.3.1 run (runs/17) exported commit e4c7207 with `git archive`,
-with no history, and built both designs there from an empty build folder with
-`make signoff SIGNOFF_ARGS=--record`. `signoff run` gave SIGNOFF PASS on `signoff/nashira_rtu.toml` (the
-frozen design, 28 checks) and on `signoff/nashira_rtu_rev1.toml` (the change,
-29 checks, `frozen` and the goals among them), with the same figures as
-release 1.3, so `runs/signoff.csv` did not change and e4c7207 also records
-them. The own scripts passed seven of eight on both databases: the fault case of the idle-power script was not seen caught, because its simulation build was stopped when the host ran out of memory (runs/17), so `make signoff` ended with an error; run again alone, that case was caught on the frozen design, and its run for revision 1 is not finished. The frozen design's database,
-DEF and netlist equal release 1.2's byte for byte, and the change's fixed and
-final databases, DEF and netlist, and its GDS with dates blanked, equal release
-1.3's, so the thirteen DRC draws of release 1.3 stand for it. The release check (`--release`) on both configurations at e4c7207 has not passed yet: a first try, run beside the own scripts, was stopped by the host running out of memory after its first checks, and a second was started with fewer jobs. Until it passes, release 1.3 (096ce8f) stays the signed-off release and the tag `v1.3.1` is not made.
+The run of runs/18 exported commit bf0f903 with `git archive`, with no
+history, and built both designs there from an empty build folder with
+`make signoff SIGNOFF_ARGS=--record`. The frozen design's database, DEF and
+netlist equal release 1.2's byte for byte, and `signoff run` gave SIGNOFF
+PASS on `signoff/nashira_rtu.toml` (28 checks). On
+`signoff/nashira_rtu_rev1.toml` it gave SIGNOFF FAIL: 24 checks passed,
+`bench`, `gatesim`, `equiv`, `frozen` and the goals among them, and
+`routing`, `lvs`, `parasitics`, `slack` and `electrical` failed. The fix
+stage connected one patch gate straight to the port net `s_axi_araddr[3]`,
+which the held-net route left open from the pin, with no input buffer and a
+hold miss of 10.5 ps at FF on that path, and it gave the net `u_csr/_0528_`
+six more spare-gate loads, whose slew is 0.33 ns against 0.32 ns at SS on
+nine pins (runs/18). `make signoff` stopped there (exit 2 after 16,029 s),
+before the own scripts. The figures of that run were not recorded; the
+frozen design's equal `runs/signoff.csv` as it stands, which still holds
+release 1.3's figures for revision 1. Release 1.3 (096ce8f, tag `v1.3`)
+stays the signed-off release, and the scripts at its commit build its
+layout.
 
 | release | commit | what it holds |
 |---|---|---|
@@ -46,43 +60,34 @@ final databases, DEF and netlist, and its GDS with dates blanked, equal release
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
-| 1.3.1, not yet released | e4c7207 (run; release check not yet passed, no tag) | the silicon of release 1.3, kept as an ECO in `eco/rev1/` on the frozen release 1.2 sources and built from an export with no history; bench tests for the surviving mutants and for two core-reset cases, and proofs for the mutants that no port shows |
+| 1.3.1, not released | bf0f903 (run, SIGNOFF FAIL on revision 1, no tag) | revision 1 kept as an ECO in `eco/rev1/` and built from an export with no history; the AXI response valids low after edge 3 of an AXI reset; the four-state reset check at the minimum reset; bench tests for the surviving mutants, two core-reset cases and held responses across an AXI reset, and proofs for the mutants that no port shows |
 
-A fresh clone shows no tags, so the commit is the reference.
-
-Release 1.3 against release 1.2 (runs/14):
-
-| figure | release 1.2 | release 1.3 |
-|---|---|---|
-| cells added, removed, moved or resized | | 0 (sign-off `frozen`) |
-| spare cells in use / gates freed | 0 / 0 | 14 / 1 |
-| spare cells left | 1,386 | 1,372, and the freed gate |
-| nets routed again against release 1.2 | | 54 (`frozen` figure) |
-| layers changed against release 1.2 | | M1 to M6 and V1 to V5; base layers, M7 to M9 and V6 to V8 unchanged |
-| scan chains | one of 1,452, seven of 1,451 | two of 1,452, six of 1,451 |
-| setup slack at SS | +68.3 ps | +68.9 ps |
-| hold slack at FF | +8.1 ps | +8.0 ps |
-| power at full load, TT (estimate) / leakage | 66.29 mW / 1.10 mW | 66.29 mW / 1.10 mW |
-| standard cells at idle, TT | 1.21 mW | 1.21 mW |
-| DRC windows checked on the final GDS | 51 of 252 | 252 of 252, in 13 draws |
-| CI from a fresh clone | 767 s | 939 s, beside a release run's base build |
-
-Release 1.3.1 against release 1.3 (runs/17):
-
-| aim | release 1.3 | release 1.3.1 |
-|---|---|---|
-| frozen design's RTL, bench and flow on main against 9a9ee6c | the change in `rtl/`, `tb/`, `tests/cases/` | equal, but the new tests in `tb/` and three new cases |
-| history needed to build | yes | no: the run was made from an export |
-| sign-off configurations | one, with `[frozen]` | the block's and the change's, both SIGNOFF PASS |
-| change's final DEF, netlist and GDS against release 1.3 | | equal byte for byte (the GDS with dates blanked), so the 13 DRC draws stand |
-| mutant survivors with neither a test nor a proof (default, `--seed 2` to `4`) | 2 + 4, draws 3 and 4 not run | 0: six killed, six proved (three of the proofs on conditions read in the RTL) |
-| CI from a fresh clone | 939 s | 1,756 s and 1,913 s, each beside the release run on one host; not measured on a quiet host |
+A fresh clone shows no tags, so the commit is the reference. The release 1.3
+layout is the one that the ECO scripts and patches at e4c7207 build on the
+frozen design, byte for byte (runs/17).
 
 Closed:
 
 - The register-map change of release 1.3 in the specification, the
   interface, the review (rows R13-1 to R13-5) and the reference model, with
   its tests.
+- The AXI response valids in revision 1's RTL (review row R131-1), but not
+  yet its layout (below): `s_axi_bvalid`,
+  `s_axi_rvalid`, their responses and the held write halves take the AXI
+  port reset, stated in the interface (section Resets), the specification
+  (sections Reset sequence and AXI reset alone) and the integration notes
+  (section Resets). Revision 1's `axi_reset` run holds a write and a read
+  response across AXI resets of three and four cycles and counts every B and
+  R handshake against the requests accepted since the release; it fails on
+  revision 1 without the mend and passes with it, on the RTL and in gate
+  simulation of the synthesized and fixed netlists (runs/18). The four-state
+  reset check holds both resets for three `axi_clk` cycles and checks every
+  control output from the release on: no unknown output on revision 1.
+- Five statements at the ports, corrected in the documents alone: `out_data`
+  at edge 3 of a core reset, the edge at which the AXI readies rise again,
+  `STATUS` bit 8, the start of a same-path job, and how many pushes a batch
+  may hold (interface, specification section Job order, integration notes
+  section Revision 1.3).
 - The RTL at full size (eight accumulator lanes), frozen at commit 19d3ba5
   and changed three times after freeze: for release 1.1 each bank's `wclk`
   and `rclk` come from their own clock gates, for the idle power; for
@@ -99,8 +104,9 @@ Closed:
   group, a row job loaded before its rows, `DONE` past 1,024 jobs, and the
   start of a same-path job (runs/17). The 12 runs pass on the RTL and in gate
   simulation of the synthesized and final netlists of both designs, with
-  100% line and 99.3% branch coverage and 30 of 30 and 18 of 20 mutants
-  caught in the default draw.
+  100% line coverage, 99.3% branch coverage (292 of 294 frozen, 295 of 297
+  revision 1) and 30 of 30 and 18 of 20 mutants caught in the default draw,
+  survivors 90 and 100 with their proofs (runs/18).
 - The surviving mutants of the default draw and of `--seed 2` to `4`: six
   are killed by the new tests, and the six that no port shows in a bench run
   have equivalence proofs (runs/16, runs/17), three of them resting on
@@ -115,11 +121,10 @@ Closed:
 - Every check of the `signoff` command in both modes at every corner, and
   the goals: 16-cycle transposed and reduced tiles, 32 cycles for 16 rows of
   an accumulation, and the die area frozen at RTL freeze.
-- DRC over the whole die: thirteen draws of the `drc` check on the final GDS
-  cover all 252 windows, each draw passing (runs/14).
-- The aims of release 1.3 but one: no cell added, removed, moved or resized,
-  setup slack at SS +68.9 ps (at least +60), hold at FF +8.0 ps without a new
-  cell, all 252 DRC windows checked, CI 939 s (at most 1,200).
+- The aims of release 1.3 but one, on release 1.3's layout (runs/14): no
+  cell added, removed, moved or resized, setup slack at SS +68.9 ps (at least
+  +60), hold at FF +8.0 ps without a new cell, all 252 DRC windows checked in
+  13 draws, CI 939 s (at most 1,200).
 - The project's own floorplan, scan, SLVT, path, reset, scan shift,
   idle-power and model read-back scripts, and the DRC window record, each
   seen to fail on a damaged input (`make signoff` runs the fault cases too).
@@ -128,6 +133,31 @@ Closed:
   integration notes with a section on revision 1.3.
 
 Open, and the known limits of this release:
+
+- A known fault of release 1.2 (the frozen design, which main's sources
+  build) and of release 1.3's silicon: `s_axi_bvalid`, `s_axi_rvalid`, their
+  responses and the held write halves are reset at edge 5 of an AXI reset,
+  not edge 3. A response held when an AXI reset of three or four cycles
+  begins is still offered at the first edge after the release, so a master
+  reset with the block and holding its readies high takes a B and an R
+  handshake for requests that the reset dropped, and a master that requests
+  in the first cycle after the release takes the stale response as its own;
+  at power-up with a three-cycle reset both valids are unknown until then.
+  The frozen design is kept unchanged as the base of revision 1, so its
+  four-state reset check at three cycles fails with 12 unknown samples and
+  stands in `signoff/pending` (`own:reset_x:nashira_rtu`); the fault case of
+  that check is not a real test on the frozen design, whose clean copy
+  already fails. Software cannot tell release 1.3.1 from 1.3 by the
+  registers: both read `REVISION` 1.
+- Revision 1's metal fix with the mend fails `signoff run` in `routing`,
+  `lvs`, `parasitics`, `slack` and `electrical` (runs/18): the fix stage
+  (`eco/rev1/patch.py`) lets a patch gate read the port net
+  `s_axi_araddr[3]` itself rather than the net behind its input buffer, and
+  the held-net route leaves that net open from the pin; and it adds six
+  spare-gate loads to the base net `u_csr/_0528_`, which then exceeds the
+  0.32 ns slew limit at SS on nine pins. The own scripts were not run on that
+  layout, the full-die DRC of release 1.3 does not stand for its GDS (one
+  draw of 51 windows passed on it), and its views were not read back.
 
 - The aim of changing M4 and below alone is missed, and stands in
   `signoff/pending`: the fix changes M1 to M6 and V1 to V5, so six metal
@@ -160,10 +190,9 @@ Open, and the known limits of this release:
   bank's `read_request` reset (`--seed 2`) holds for core resets of two
   cycles or more, within the interface's three. The proofs run outside CI
   and `make signoff`.
-- The specification said that jobs of one path follow with no gap; the
-  frozen design takes one cycle more than a tile time at each such
-  boundary, and the specification (section Job order) now states that
-  cycle. The design is unchanged.
+- Jobs of one path: with the next job's rows stored, its first tile leaves
+  at most one tile time and one cycle after the last tile of the job before
+  (specification, section Job order), not with no gap.
 - A refusal and a clear at one edge cannot reach the target, which accepts one
   write an edge; the bench tests them on back-to-back writes, and the logic's
   priority for the refusal rests on the review and the model (design review
@@ -203,8 +232,11 @@ release 1.2 layout, so its layout keeps the release 1.2 cells.
 Figures are from the release 1.3 run (runs/14) on the final database built in
 a fresh clone at commit 5d4939a, except where a row names another run.
 Figures that rest on the register files' typical-only model are marked as
-estimates. The release 1.3.1 run (runs/17) rebuilt the same databases byte for byte
-from an export of e4c7207 and gave the same sign-off figures.
+estimates. The run of runs/17 rebuilt the same databases byte for byte from an
+export of e4c7207 and gave the same sign-off figures. The run of runs/18, from an
+export of bf0f903, rebuilt the frozen design byte for byte and gave its figures
+again; revision 1 with the AXI reset mend failed sign-off there, so no figure of
+this table is taken from it.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -250,12 +282,13 @@ on a fast disk if the checkout's disk is small, and run:
 | to build | command | result |
 |---|---|---|
 | the frozen design, release 1.2 | `make final views image` | `build/nashira_rtu/7_final.odb`, `.def`, `.v`, `.gds`, views in `build/nashira_rtu/views` |
-| revision 1, the release's silicon | `make rev1-final rev1-views rev1-image` | `build/rev1/nashira_rtu/7_final.*` and the hand-off views in `build/rev1/nashira_rtu/views`; builds the frozen design first |
+| revision 1 as on main, with the AXI reset mend (its layout fails sign-off, runs/18) | `make rev1-final rev1-views rev1-image` | `build/rev1/nashira_rtu/7_final.*` and the hand-off views in `build/rev1/nashira_rtu/views`; builds the frozen design first |
 | the release | `make signoff SIGNOFF_ARGS=--record` | both designs, `signoff run` on both configurations, the own scripts on both databases |
 
 On 15 cores at 8 threads the frozen design takes about 70 minutes and
-revision 1 about 20 more; the whole `make signoff` took 17,088 s in the
-release 1.3.1 run (runs/17).
+revision 1 about 20 more; from an empty folder `make signoff` took 17,088 s
+in the run of runs/17, and 16,029 s up to the failing sign-off of revision 1
+in the run of runs/18, where detailed routing alone took 3,700 s.
 
 ## Commands
 
@@ -282,19 +315,22 @@ run). On one host the clock tree at 4 and 8 threads gave the same database
 byte for byte (runs/10), and global routing at 8 and 10 threads gave the same
 route (runs/08); on another host the clock tree differs (runs/08, correction).
 
-`make ci` (what `.ci/run` calls) passed twice in fresh clones of commit
-e4c7207 with an empty HOME and the environment emptied but for the tools'
-paths ("ci: 11 passed, 0 failed"), in 1,756 s and 1,913 s, each while the
-release 1.3.1 run's placement or routing shared the host (runs/17). The flow
-through global placement took most of it, 1,556 and 1,688 s against 826 s in
-the measurement of release 1.3, whose flow inputs are the same; the whole
-`make ci` took 868 s at fd3ccd0 and 939 s at 8a47676 (runs/15, runs/14), and
-767 s for release 1.2 on a quieter host (runs/13). No measurement of release
-1.3.1 on a quiet host was made, so the aim of 1,200 s is not shown by this
-run. A try with the system's own `PATH` alone stopped at once, because the
-system Python refuses `pip install` (runs/17). `make signoff` from an empty
-folder took 17,088 s on 15 cores in the release 1.3.1 run.
+`make ci` (what `.ci/run` calls) runs the four-state reset check on both
+designs and judges it against `signoff/pending` (`scripts/listed.sh`): the
+frozen design's listed miss counts as open, and revision 1 must pass. It
+passed twice in fresh clones of commit e4c7207 with an empty HOME and the
+environment emptied but for the tools' paths ("ci: 11 passed, 0 failed"), in
+1,756 s and 1,913 s, each while a clean run shared the host (runs/17); the
+whole `make ci` took 868 s at fd3ccd0 and 939 s at 8a47676 (runs/15,
+runs/14) on quieter hosts. A measurement from a fresh clone of bf0f903 at a
+long path stopped in ABC's technology mapping, with `TERM` unset and
+`TMPDIR` on the clone's 51-character build folder; since 73a397c synthesis
+keeps its temporary files under `/tmp`, and a measurement from a fresh clone
+of 73a397c at the same path passed synthesis with the same netlist as the
+clean run (runs/18). That measurement was still running when this was written. A try with the system's own `PATH` alone
+stopped at once, because the system Python refuses `pip install` (runs/17).
 
-`signoff/pending` holds one row of the project's own, `aim:masks`: the fix
-changes M1 to M6 and V1 to V5, against the aim of M4 and below; every check of
-the command passes.
+`signoff/pending` holds two rows of the project's own: `aim:masks`, release
+1.3's fix changes M1 to M6 and V1 to V5 against the aim of M4 and below; and
+`own:reset_x:nashira_rtu`, the frozen design's miss of the four-state reset
+check (12 unknown samples).
