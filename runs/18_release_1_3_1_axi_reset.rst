@@ -205,7 +205,7 @@ case in which ABC is known on this machine kind to stop on its input. Commit
 alone. A second measurement from a fresh clone of 73a397c at the same path
 passed synthesis in 383 s, and its ``1_synth.v`` equals the clean run's
 (SHA-256 68bf553ad395349b for both), so the change does not alter the
-netlist. That measurement was still running when this was written.
+netlist. It passed ("ci: 11 passed, 1 open, 0 failed", the open item being the frozen design's listed reset-check miss) in 1,762 s, its first 18 minutes beside the clean run's two sign-off runs, with global placement 940 s; the aim of 1,200 s is not shown by it, and no measurement on a quiet host was made.
 
 Not checked
 -----------
