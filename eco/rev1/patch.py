@@ -412,6 +412,8 @@ def main():
     parser.add_argument("--reach", type=float, default=40.0, help="um around the change in which base nets are reused")
     parser.add_argument("--depth", type=int, default=3, help="gates of base nets tried for a function before its cone is taken")
     parser.add_argument("--inserted", default="scan_lockup", help="base registers that the netlist lacks by design")
+    parser.add_argument("--max-loads", type=int, default=3,
+                        help="patch inputs that one base net takes before they go through a spare buffer")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -460,10 +462,10 @@ def main():
     for net, value in base_values.items():
         if net in ("1'b0", "1'b1") or value in (0, MASK):
             continue
+        # an input port reaches logic only through its input buffer, whose
+        # net has the same function, so a port's own net is never reused
         driver = base.driver.get(net)
-        if driver is None and base.ports.get(net) != "input":
-            continue
-        if driver is not None and driver[0].startswith("spare_"):
+        if driver is None or driver[0].startswith("spare_"):
             continue
         by_signature.setdefault(value, []).append(net)
 
@@ -738,6 +740,7 @@ def main():
             master, pins = mapped[gate]
             stack += [follow(w) for p, w in pins.items() if direction_of(cells[master], p) != "output"]
     kinds = {}
+    placed = []
     for name, (master, pins) in sorted(mapped.items()):
         if master not in SPARE_KINDS:
             fail(f"the map used {master}, which is no spare kind")
@@ -745,11 +748,48 @@ def main():
         anchor = (sum(a[0] for a in targets) / len(targets), sum(a[1] for a in targets) / len(targets))
         spare = take(master, anchor)
         kinds[master] = kinds.get(master, 0) + 1
-        for pin, wire in sorted(pins.items()):
-            commands.append(f"connect {spare} {pin} {resolve(wire)}")
+        placed.append((spare, master, pins))
     for name in outputs:
         target = spare_of.get(name, name)
-        commands.append(f"connect {target} D {resolve(ident('root_' + name))}")
+        placed.append((target, None, {"D": ident("root_" + name)}))
+
+    # a base net keeps its slew when it takes few new inputs: past the limit
+    # they hang on a strong spare buffer near them, which the base net drives
+    def is_input(master, pin):
+        return master is None or direction_of(cells[master], pin) != "output"
+
+    def place_of(instance):
+        if instance in places:
+            return places[instance][1:]
+        return anchors[next(register for register, flop in spare_of.items() if flop == instance)]
+
+    heavy = {}
+    for spare, master, pins in placed:
+        for pin, wire in pins.items():
+            wire = follow(wire)
+            if is_input(master, pin) and wire in base_of and not base_of[wire].startswith("@"):
+                heavy.setdefault(wire, []).append(spare)
+    buffered = {}
+    for wire, spares in sorted(heavy.items()):
+        if len(spares) <= arguments.max_loads:
+            continue
+        points = [place_of(spare) for spare in spares]
+        anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        buffer = take("BUFx4_ASAP7_75t_R", anchor)
+        kinds["BUFx4_ASAP7_75t_R"] = kinds.get("BUFx4_ASAP7_75t_R", 0) + 1
+        buffered[wire] = f"fix_net_{len(new_nets)}"
+        new_nets[f"buffer of {wire}"] = buffered[wire]
+        commands.append(f"connect {buffer} A {base_of[wire]}")
+        commands.append(f"net {buffered[wire]}")
+        commands.append(f"connect {buffer} Y {buffered[wire]}")
+        print(f"eco patch: {base_of[wire]} feeds {len(spares)} patch inputs through {buffer}")
+
+    for spare, master, pins in placed:
+        for pin, wire in sorted(pins.items()):
+            if is_input(master, pin) and follow(wire) in buffered:
+                commands.append(f"connect {spare} {pin} {buffered[follow(wire)]}")
+            else:
+                commands.append(f"connect {spare} {pin} {resolve(wire)}")
 
     (out / "patch.txt").write_text(
         "# written by eco/rev1/patch.py from the base layout and the new netlist\n" +
