@@ -36,8 +36,8 @@ nashira_rtu_rev1,exceptions,10
 nashira_rtu_rev1,hold_slack_ns,0.007954
 nashira_rtu_rev1,max_delays_ns,11.176
 nashira_rtu_rev1,period_ns,1.176
-nashira_rtu_rev1,power_mw,66.2915
-nashira_rtu_rev1,setup_slack_ns,0.068894
-nashira_rtu_rev1,synth_cells,70185
+nashira_rtu_rev1,power_mw,66.2928
+nashira_rtu_rev1,setup_slack_ns,0.06825
+nashira_rtu_rev1,synth_cells,70155
 nashira_rtu_rev1,timed_endpoints,49326
-nashira_rtu_rev1,wire_length_um,466756
+nashira_rtu_rev1,wire_length_um,467639
