@@ -399,7 +399,9 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        handshake with no request accepted since the release). The four-state
        reset check finds no unknown output on revision 1, and 12 unknown
        samples on the frozen design, which keeps the fault (listed in
-       ``signoff/pending``).
+       ``signoff/pending``). Revision 1's layout with the mend, made in metal
+       alone on the release 1.2 layout, passes sign-off, bench and gate
+       simulation included (run record of the revision 1 sign-off).
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

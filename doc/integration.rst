@@ -464,7 +464,8 @@ location and orientation, and the gates that a fix left without load, which are
 tied like spares (kind ``freed``). A fix that uses a spare flop must move its clock
 pin to a leaf net of its clock's tree and check hold there, and the block's views
 must then be written again. Release 1.3 used 14 spares and freed one gate, so
-1,372 spares and that gate are listed (section Revision 1.3).
+1,372 spares and that gate are listed; revision 1 on main uses 34 and frees none,
+so its list holds 1,352 (section Revision 1.3).
 
 Revision 1.3
 ------------
@@ -485,9 +486,11 @@ before it (4 less the ``STATUS`` queue level).
 Revision 1 as kept on main, for release 1.3.1, also resets ``s_axi_bvalid``,
 ``s_axi_rvalid``, their responses and the held address and write data with the AXI
 readies, so that they are low after edge 3 of an AXI reset (section Resets). Its
-metal fix does not pass sign-off yet, so release 1.3 is the released layout, and the
-rest of this section describes it. ``REVISION`` reads 1 in both, so software cannot
-tell them apart by the registers.
+metal fix, made by the same method on the same layout, passes sign-off (Nashira-RTU
+run records, revision 1 sign-off run) but is not released, so release 1.3 is the
+released layout and the rest of this section describes it; the table below gives
+the spares of both. ``REVISION`` reads 1 in both, so software cannot tell them
+apart by the registers.
 
 The cells, their places, the fill, the pins, the outline and the ports are those of
 release 1.2, and so are the base layers, M7, the chip grid on M8 and M9 and the vias
@@ -507,22 +510,53 @@ data bits 2 and 16.
 
    * - Kind
      - Cell
-     - Used
+     - Used in release 1.3
+     - Used in revision 1 on main
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
+     - 1
      - 1
    * - ``inv``
      - ``INVx2_ASAP7_75t_R``
      - 4
-   * - ``nor2``
-     - ``NOR2x1_ASAP7_75t_R``
-     - 3
+     - 14
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
      - 2
-   * - ``aoi21``, ``oai21``, ``oai22``, ``mux2``
-     - ``AOI21x1``, ``OAI21x1``, ``OAI22x1``, ``AO22x1`` (``_ASAP7_75t_R``)
-     - 1 each
+     - 8
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - 2
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 3
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 4
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 1
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0
+   * - ``buf_strong``
+     - ``BUFx4_ASAP7_75t_R``
+     - 0
+     - 1
+   * - all
+     -
+     - 14, in clusters ``spare_03_00``, ``spare_04_00``, ``spare_06_00`` and
+       ``spare_07_00``
+     - 34, in 14 clusters from ``spare_02_00`` to ``spare_08_01``
+
+In revision 1 on main the strong buffer of ``spare_05_01`` carries the inverted AXI
+port reset to the six gates that hold the response and holding flops low, and no
+gate of the old logic is freed, so 1,352 spares are left.
 
 One gate of the old read-data logic (``u_csr/_0660_``, ``AND3x1_ASAP7_75t_R``) is
 left without load. Its inputs are tied to its cluster's tie net, and it is listed
@@ -534,7 +568,10 @@ release 1.2 (``make final``), and ``eco/rev1/`` holds the change as patches and
 scripts that ``make rev1-views`` applies to a copy and runs on the frozen final
 database. A checkout or an export of the release commit builds both, with no
 history. Built in that form at commit e4c7207, the change's final DEF, netlist and
-GDS (dates blanked) equal those of release 1.3.
+GDS (dates blanked) equal those of release 1.3. With the AXI reset mend, as on main,
+they differ from release 1.3 in the fix's spare cells and wires alone: the cells and
+their places, the pins, the LEF, M7 to M9 and V6 to V8 are those of release 1.2 in
+both.
 
 What sign-off leaves out
 ------------------------

@@ -308,3 +308,13 @@ parasitics.
      - 0 on the draw of 51 windows; 1 net open (``s_axi_araddr[3]``)
      - 13,205 (no cell changed)
      - 18_release_1_3_1_axi_reset
+   * - revision 1 with the AXI reset mend: fix stage corrected, sign-off of both configurations
+     - 6933c40
+     - sign-off of both configurations: both PASS
+     - +68.3 frozen, +68.25 change (sign-off)
+     - 0
+     - +8.1 frozen, +8.0 change (fast, sign-off)
+     - 
+     - 0: all 252 windows in 14 draws of the drc check
+     - 13,205 (no cell changed)
+     - 19_rev1_axi_reset_signoff

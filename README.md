@@ -20,8 +20,9 @@ chip integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-**Release 1.3 signed off. Revision 1 on main carries a mend of the AXI reset
-whose metal fix fails sign-off in five checks, so no release 1.3.1 is made.**
+**Release 1.3 signed off. Revision 1 on main, with a mend of the AXI reset,
+is signed off too (SIGNOFF PASS on both configurations, runs/19); as release
+1.3.1 it is not yet released.**
 The sources on main build release 1.2 (revision 0), the frozen design, and
 `eco/rev1/` holds revision 1 as an ECO on it: patches of the RTL, reference
 model, testbench and cases, which `make` applies to a copy in
@@ -35,24 +36,19 @@ AXI reset (interface, section Resets). Release 1.2, release 1.3's silicon
 and the frozen design keep those flops on the late reset (known fault,
 below).
 
-The run of runs/18 exported commit bf0f903 with `git archive`, with no
-history, and built both designs there from an empty build folder with
-`make signoff SIGNOFF_ARGS=--record`. The frozen design's database, DEF and
-netlist equal release 1.2's byte for byte, and `signoff run` gave SIGNOFF
-PASS on `signoff/nashira_rtu.toml` (28 checks). On
-`signoff/nashira_rtu_rev1.toml` it gave SIGNOFF FAIL: 24 checks passed,
-`bench`, `gatesim`, `equiv`, `frozen` and the goals among them, and
-`routing`, `lvs`, `parasitics`, `slack` and `electrical` failed. The fix
-stage connected one patch gate straight to the port net `s_axi_araddr[3]`,
-which the held-net route left open from the pin, with no input buffer and a
-hold miss of 10.5 ps at FF on that path, and it gave the net `u_csr/_0528_`
-six more spare-gate loads, whose slew is 0.33 ns against 0.32 ns at SS on
-nine pins (runs/18). `make signoff` stopped there (exit 2 after 16,029 s),
-before the own scripts. The figures of that run were not recorded; the
-frozen design's equal `runs/signoff.csv` as it stands, which still holds
-release 1.3's figures for revision 1. Release 1.3 (096ce8f, tag `v1.3`)
-stays the signed-off release, and the scripts at its commit build its
-layout.
+In the run of runs/19, at commit 6933c40, the fix stage made revision 1 in
+metal alone on the frozen final database (34 spare cells, no cell added,
+removed, resized or moved), and `make signoff SIGNOFF_ARGS=--record` gave
+SIGNOFF PASS on `signoff/nashira_rtu.toml` (28 checks) and on
+`signoff/nashira_rtu_rev1.toml` (29 checks, `frozen` and the goals among
+them), with the own scripts passing on both databases but for the frozen
+design's listed reset-check miss; `runs/signoff.csv` holds its figures
+(c27bcab). That run reused the frozen design of the clean run of runs/18,
+which an export of bf0f903 rebuilt from an empty folder byte for byte equal
+to release 1.2; revision 1 itself was not rebuilt from an export, and no
+release check was run on it, so release 1.3.1 is not made and not tagged.
+Release 1.3 (096ce8f, tag `v1.3`) stays the released layout, and the
+scripts at its commit build it.
 
 | release | commit | what it holds |
 |---|---|---|
@@ -60,7 +56,7 @@ layout.
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
-| 1.3.1, not released | bf0f903 (run, SIGNOFF FAIL on revision 1, no tag) | revision 1 kept as an ECO in `eco/rev1/` and built from an export with no history; the AXI response valids low after edge 3 of an AXI reset; the four-state reset check at the minimum reset; bench tests for the surviving mutants, two core-reset cases and held responses across an AXI reset, and proofs for the mutants that no port shows |
+| 1.3.1, not released | 6933c40 (SIGNOFF PASS on both configurations, runs/19; no release check, no tag) | revision 1 kept as an ECO in `eco/rev1/`, buildable from an export with no history; the AXI response valids low after edge 3 of an AXI reset, in metal alone on 34 spare cells; the four-state reset check at the minimum reset; bench tests for the surviving mutants, two core-reset cases and held responses across an AXI reset, and proofs for the mutants that no port shows |
 
 A fresh clone shows no tags, so the commit is the reference. The release 1.3
 layout is the one that the ECO scripts and patches at e4c7207 build on the
@@ -71,8 +67,8 @@ Closed:
 - The register-map change of release 1.3 in the specification, the
   interface, the review (rows R13-1 to R13-5) and the reference model, with
   its tests.
-- The AXI response valids in revision 1's RTL (review row R131-1), but not
-  yet its layout (below): `s_axi_bvalid`,
+- The AXI response valids in revision 1 (review row R131-1), in its RTL and
+  its signed-off layout (runs/19): `s_axi_bvalid`,
   `s_axi_rvalid`, their responses and the held write halves take the AXI
   port reset, stated in the interface (section Resets), the specification
   (sections Reset sequence and AXI reset alone) and the integration notes
@@ -80,7 +76,8 @@ Closed:
   response across AXI resets of three and four cycles and counts every B and
   R handshake against the requests accepted since the release; it fails on
   revision 1 without the mend and passes with it, on the RTL and in gate
-  simulation of the synthesized and fixed netlists (runs/18). The four-state
+  simulation of the synthesized and fixed netlists (runs/18, and again on
+  the signed-off layout in runs/19). The four-state
   reset check holds both resets for three `axi_clk` cycles and checks every
   control output from the release on: no unknown output on revision 1.
 - Five statements at the ports, corrected in the documents alone: `out_data`
@@ -106,7 +103,7 @@ Closed:
   simulation of the synthesized and final netlists of both designs, with
   100% line coverage, 99.3% branch coverage (292 of 294 frozen, 295 of 297
   revision 1) and 30 of 30 and 18 of 20 mutants caught in the default draw,
-  survivors 90 and 100 with their proofs (runs/18).
+  survivors 90 and 100 with their proofs (runs/18, runs/19).
 - The surviving mutants of the default draw and of `--seed 2` to `4`: six
   are killed by the new tests, and the six that no port shows in a bench run
   have equivalence proofs (runs/16, runs/17), three of them resting on
@@ -114,8 +111,10 @@ Closed:
 - The fix in metal alone: the registers that changed found by simulating the
   base layout's netlist against the new synthesis, their cones cut at nets
   that the base has and proved by SAT, the rest mapped onto spare kinds, the
-  spare flop on its clock leaf and in scan chain 0, the changed nets routed
-  with every other net held, and the `frozen` check against the release 1.2
+  spare flop on its clock leaf and in scan chain 0, no port net taken as an
+  input (the net behind its input buffer instead), a strong spare buffer
+  between a base net and its patch inputs when there are more than three,
+  the changed nets routed with every other net held, and the `frozen` check against the release 1.2
   database: 0 cells added, removed, resized or moved, base layers, pins, pin
   order, outline, ports, M7, M8, M9 and V6 to V8 unchanged.
 - Every check of the `signoff` command in both modes at every corner, and
@@ -128,9 +127,14 @@ Closed:
 - The project's own floorplan, scan, SLVT, path, reset, scan shift,
   idle-power and model read-back scripts, and the DRC window record, each
   seen to fail on a damaged input (`make signoff` runs the fault cases too).
+- Revision 1's layout with the mend (runs/19): 34 spare cells, no cell
+  added, removed, resized or moved, setup at SS +68.25 ps (goal at least
+  +60), hold at FF +8.0 ps, the own scripts passing with their fault cases,
+  and all 252 DRC windows of its GDS passing in 14 draws of the `drc` check.
 - The hand-off views rebuilt from the fixed database (LEF and pin order equal
-  to release 1.2's), read back as an integrator would (runs/14), and the
-  integration notes with a section on revision 1.3.
+  to release 1.2's), read back as an integrator would (runs/14; for revision
+  1 on main, runs/19), and the integration notes with a section on revision
+  1.3.
 
 Open, and the known limits of this release:
 
@@ -149,22 +153,21 @@ Open, and the known limits of this release:
   that check is not a real test on the frozen design, whose clean copy
   already fails. Software cannot tell release 1.3.1 from 1.3 by the
   registers: both read `REVISION` 1.
-- Revision 1's metal fix with the mend fails `signoff run` in `routing`,
-  `lvs`, `parasitics`, `slack` and `electrical` (runs/18): the fix stage
-  (`eco/rev1/patch.py`) lets a patch gate read the port net
-  `s_axi_araddr[3]` itself rather than the net behind its input buffer, and
-  the held-net route leaves that net open from the pin; and it adds six
-  spare-gate loads to the base net `u_csr/_0528_`, which then exceeds the
-  0.32 ns slew limit at SS on nine pins. The own scripts were not run on that
-  layout, the full-die DRC of release 1.3 does not stand for its GDS (one
-  draw of 51 windows passed on it), and its views were not read back.
+- Release 1.3.1 is not made. Revision 1's layout with the mend was signed
+  off in a development build at 6933c40 that took the frozen design from the
+  clean run of runs/18 (an export of bf0f903, built from an empty folder);
+  no clean run from an export of one commit has built and signed off this
+  layout, no `--release` check ran on either configuration, and no tag was
+  made (runs/19).
 
 - The aim of changing M4 and below alone is missed, and stands in
   `signoff/pending`: the fix changes M1 to M6 and V1 to V5, so six metal
   masks and five via masks. The held-net route keeps every other net and
   stays on M2 to M4, but the router does not check convex-corner spacing
   against held wiring, and the pass over the whole layout that mends those
-  faults moves two patch nets through M5 and M6 (runs/14).
+  faults moves two patch nets through M5 and M6 (runs/14). Revision 1 on main
+  changes the same layers, with three nets moved through M5 and M6 by that
+  pass, and M7 to M9 and V6 to V8 unchanged (runs/19).
 - What the sign-off checks themselves leave out, in their own notes: the DRC
   deck does not judge the rules that stock blocks break too; ASAP7 has no LVS
   deck, so LVS traces metal and vias to the cells' pins; equivalence and the
@@ -235,8 +238,11 @@ Figures that rest on the register files' typical-only model are marked as
 estimates. The run of runs/17 rebuilt the same databases byte for byte from an
 export of e4c7207 and gave the same sign-off figures. The run of runs/18, from an
 export of bf0f903, rebuilt the frozen design byte for byte and gave its figures
-again; revision 1 with the AXI reset mend failed sign-off there, so no figure of
-this table is taken from it.
+again; revision 1 with the AXI reset mend failed sign-off there. The run of
+runs/19 signed off revision 1 with the mend on the same base at commit 6933c40:
+its figures equal those below within 1 ps of slack and 0.3 ps of clock slew and
+port skew (setup at SS +68.25 ps), with 34 spare cells in use, and runs/19 lists
+them.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -282,13 +288,14 @@ on a fast disk if the checkout's disk is small, and run:
 | to build | command | result |
 |---|---|---|
 | the frozen design, release 1.2 | `make final views image` | `build/nashira_rtu/7_final.odb`, `.def`, `.v`, `.gds`, views in `build/nashira_rtu/views` |
-| revision 1 as on main, with the AXI reset mend (its layout fails sign-off, runs/18) | `make rev1-final rev1-views rev1-image` | `build/rev1/nashira_rtu/7_final.*` and the hand-off views in `build/rev1/nashira_rtu/views`; builds the frozen design first |
+| revision 1 as on main, with the AXI reset mend (signed off in runs/19) | `make rev1-final rev1-views rev1-image` | `build/rev1/nashira_rtu/7_final.*` and the hand-off views in `build/rev1/nashira_rtu/views`; builds the frozen design first |
 | the release | `make signoff SIGNOFF_ARGS=--record` | both designs, `signoff run` on both configurations, the own scripts on both databases |
 
 On 15 cores at 8 threads the frozen design takes about 70 minutes and
 revision 1 about 20 more; from an empty folder `make signoff` took 17,088 s
 in the run of runs/17, and 16,029 s up to the failing sign-off of revision 1
-in the run of runs/18, where detailed routing alone took 3,700 s.
+in the run of runs/18, where detailed routing alone took 3,700 s. Revision 1's
+fix stage took 3,097 s in the run of runs/19.
 
 ## Commands
 
