@@ -282,4 +282,10 @@ Not done
   configuration, no tag: revision 1's layout is signed off but not released.
 - The mutant draws ``--seed 2`` to ``4`` were not run again on revision 1;
   the default draw ran in sign-off, with the survivors of runs/17.
-- No CI measurement was made in this run.
+- CI: from a fresh clone of 8a05e09 at ``/var/cache/nashira-rtu/ci/clone``,
+  HOME on an empty folder and the environment emptied but for ``PATH``,
+  ``PYENV_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, with nothing else running
+  on the host, ``.ci/run`` passed ("ci: 11 passed, 1 open, 0 failed", the
+  open item the frozen design's listed reset-check miss) in 1,608 s; its
+  longest step, revision 1's bench with coverage and mutants, ended at
+  1,599 s. The aim of 1,200 s is missed on a quiet host.

@@ -334,7 +334,7 @@ long path stopped in ABC's technology mapping, with `TERM` unset and
 `TMPDIR` on the clone's 51-character build folder; since 73a397c synthesis
 keeps its temporary files under `/tmp`, and a measurement from a fresh clone
 of 73a397c at the same path passed synthesis with the same netlist as the
-clean run (runs/18). It passed ("ci: 11 passed, 1 open, 0 failed", the open item being the frozen design's listed reset-check miss) in 1,762 s, its first 18 minutes beside the clean run's two sign-off runs, with global placement 940 s; the aim of 1,200 s is not shown by it, and no measurement on a quiet host was made. A try with the system's own `PATH` alone
+clean run (runs/18). It passed ("ci: 11 passed, 1 open, 0 failed", the open item being the frozen design's listed reset-check miss) in 1,762 s, its first 18 minutes beside the clean run's two sign-off runs, with global placement 940 s; the aim of 1,200 s is not shown by it. From a fresh clone of 8a05e09, the same way and with nothing else running on the host, it passed ("ci: 11 passed, 1 open, 0 failed") in 1,608 s, with revision 1's bench, coverage and mutants the longest step (1,599 s side by side with the rest), so the aim of 1,200 s is missed (runs/19). A try with the system's own `PATH` alone
 stopped at once, because the system Python refuses `pip install` (runs/17).
 
 `signoff/pending` holds two rows of the project's own: `aim:masks`, release
