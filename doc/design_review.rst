@@ -13,7 +13,7 @@ of the plan alone; the cases that it worked through and found sound are listed
 after the table. Rows R13-1 to R13-5 cover the register-map change of release 1.3
 (specification, section Revisions), made in metal alone on the release 1.2 layout.
 Row R131-1 is a fault of the AXI reset found after release 1.3 and mended in
-revision 1 for release 1.3.1, in metal on the same layout.
+release 1.3.1, in metal on the same layout.
 ``REVISION`` is a constant and needs
 no row of its own, and test=regs reads it. Bench runs are named by
 their test argument, and flow items by the check or the record in ``runs/`` that
@@ -399,9 +399,10 @@ of sign-off on the 8-lane RTL, where all 12 runs pass.
        handshake with no request accepted since the release). The four-state
        reset check finds no unknown output on revision 1, and 12 unknown
        samples on the frozen design, which keeps the fault (listed in
-       ``signoff/pending``). Revision 1's layout with the mend, made in metal
-       alone on the release 1.2 layout, passes sign-off, bench and gate
-       simulation included (run record of the revision 1 sign-off).
+       ``signoff/pending``). Release 1.3.1, revision 1 with the mend made in
+       metal alone on the release 1.2 layout, passes sign-off, bench and gate
+       simulation included, and the release check (run record of the release
+       1.3.1 run).
 
 Cases that the review of the register-file clock gates worked through and found
 sound: a stall in the cycle before, at and after a read; back-to-back jobs; writes

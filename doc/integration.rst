@@ -69,11 +69,12 @@ gate and the read clock one stage above.
 The ``axi_clk`` tree ends about 49 ps later than the ``clk`` tree at SS and
 28 ps later at FF. The crossings meet hold with that difference. Beyond the
 8 ps of hold uncertainty in the constraints, ``axi_clk`` may arrive at the block's pin
-at most 13.5 ps after ``clk`` and at most 27.3 ps before it at FF (42.5
-and 73.9 ps at SS), which are the hold slacks of the crossings in each
-direction (release 1.3, read back from the views by ``scripts/read_views.sh``).
-Release 1.2 allowed 33.7 ps before ``clk`` at FF; the shift link from the
-lockup latch into a core flop now sets that figure.
+at most 10.9 ps after ``clk`` and at most 34.5 ps before it at FF (38.2
+and 73.6 ps at SS), which are the hold slacks of the crossings in each
+direction (release 1.3.1, read back from the views by ``scripts/read_views.sh``).
+At FF the first is set at ``u_csr/s_axi_rdata[11]`` and the second at the scan
+input of ``u_seq/u_read_ctrl/ahead_job_left[13]``. Release 1.3 allowed 13.5 ps
+after ``clk`` and 27.3 ps before it at FF.
 
 In scan shift both clocks run at 100 MHz from the same source.
 
@@ -344,7 +345,7 @@ section Power figures.
 
    * - Part
      - Release 1.2
-     - Release 1.3
+     - Release 1.3.1
    * - Standard cells at full load
      - 25.09 mW
      - 25.09 mW
@@ -372,7 +373,7 @@ section Power figures.
 
 The full-load figures are those of sign-off. The idle figures come from the
 project's idle-power script on the same database, with the clock running and no
-traffic (Nashira-RTU run records, release 1.3 run). In release 1.0 the register
+traffic (Nashira-RTU run records, release 1.3.1 run; for release 1.2, its release run). In release 1.0 the register
 files drew nearly as much at idle as at full load, because their model puts almost
 all of its power on the two clock pins, which toggled in every cycle. From release
 1.1 each bank's ``wclk`` and ``rclk`` come from clock gates enabled only in cycles
@@ -463,9 +464,8 @@ are not, and a spare flop's clock pin is tied low, so no spare is on a clock tre
 location and orientation, and the gates that a fix left without load, which are
 tied like spares (kind ``freed``). A fix that uses a spare flop must move its clock
 pin to a leaf net of its clock's tree and check hold there, and the block's views
-must then be written again. Release 1.3 used 14 spares and freed one gate, so
-1,372 spares and that gate are listed; revision 1 on main uses 34 and frees none,
-so its list holds 1,352 (section Revision 1.3).
+must then be written again. Release 1.3.1 uses 34 spares and frees none, so its
+list holds 1,352 (section Revision 1.3).
 
 Revision 1.3
 ------------
@@ -483,14 +483,13 @@ does not tell which push was refused, and each later job of the batch takes the 
 meant for the refused one, so a batch holds no more pushes than the queue places free
 before it (4 less the ``STATUS`` queue level).
 
-Revision 1 as kept on main, for release 1.3.1, also resets ``s_axi_bvalid``,
-``s_axi_rvalid``, their responses and the held address and write data with the AXI
-readies, so that they are low after edge 3 of an AXI reset (section Resets). Its
-metal fix, made by the same method on the same layout, passes sign-off (Nashira-RTU
-run records, revision 1 sign-off run) but is not released, so release 1.3 is the
-released layout and the rest of this section describes it; the table below gives
-the spares of both. ``REVISION`` reads 1 in both, so software cannot tell them
-apart by the registers.
+Release 1.3.1 has the register map of release 1.3 and also resets
+``s_axi_bvalid``, ``s_axi_rvalid``, their responses and the held address and write
+data with the AXI readies, so that they are low after edge 3 of an AXI reset
+(section Resets); releases 1.2 and 1.3 clear them at edge 5. ``REVISION`` reads 1 in
+releases 1.3 and 1.3.1, so software cannot tell them apart by the registers. This
+section describes release 1.3.1, and the table below gives release 1.3's spares
+beside it.
 
 The cells, their places, the fill, the pins, the outline and the ports are those of
 release 1.2, and so are the base layers, M7, the chip grid on M8 and M9 and the vias
@@ -498,12 +497,13 @@ V6 to V8. The fix changes M1 to M6 and the vias V1 to V5, as the sign-off check 
 frozen layers shows. The block's LEF and pin order are those of release 1.2 byte for
 byte.
 
-The fix uses 14 spare cells of the four clusters under the AXI target
-(``spare_03_00``, ``spare_04_00``, ``spare_06_00`` and ``spare_07_00``). The
-spare flop holds ``push_refused``. Its clock pin is on the gated ``axi_clk`` leaf of
-the staged descriptor registers, and it sits in scan chain 0 after
-``u_csr/desc_point[1]``. The gates form its next state and the new terms of read
-data bits 2 and 16.
+The fix uses 34 spare cells in 14 clusters, from ``spare_02_00`` to
+``spare_08_01``. The spare flop of ``spare_04_00`` holds ``push_refused``. Its clock
+pin is on the gated ``axi_clk`` leaf of the staged descriptor registers, and it sits
+in scan chain 0 after ``u_csr/desc_point[1]``. The gates form its next state, the new
+terms of read data bits 2 and 16, and the port reset of the response and holding
+flops: the strong buffer of ``spare_05_01`` carries the inverted AXI port reset to the
+six gates that hold those flops low.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ data bits 2 and 16.
    * - Kind
      - Cell
      - Used in release 1.3
-     - Used in revision 1 on main
+     - Used in release 1.3.1
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
      - 1
@@ -554,24 +554,19 @@ data bits 2 and 16.
        ``spare_07_00``
      - 34, in 14 clusters from ``spare_02_00`` to ``spare_08_01``
 
-In revision 1 on main the strong buffer of ``spare_05_01`` carries the inverted AXI
-port reset to the six gates that hold the response and holding flops low, and no
-gate of the old logic is freed, so 1,352 spares are left.
-
-One gate of the old read-data logic (``u_csr/_0660_``, ``AND3x1_ASAP7_75t_R``) is
-left without load. Its inputs are tied to its cluster's tie net, and it is listed
-in ``nashira_rtu.spares`` as ``freed``. The other 1,372 spares are left, in every
-cluster.
+No gate of the old logic is freed, so ``nashira_rtu.spares`` lists 1,352 spares, in
+every cluster. Release 1.3 left one gate of the old read-data logic
+(``u_csr/_0660_``, ``AND3x1_ASAP7_75t_R``) without load, tied it to its cluster's tie
+net and listed it as ``freed``, beside 1,372 spares.
 
 Revision 1 is kept as an ECO on the frozen design. The repository's sources build
 release 1.2 (``make final``), and ``eco/rev1/`` holds the change as patches and
 scripts that ``make rev1-views`` applies to a copy and runs on the frozen final
 database. A checkout or an export of the release commit builds both, with no
-history. Built in that form at commit e4c7207, the change's final DEF, netlist and
-GDS (dates blanked) equal those of release 1.3. With the AXI reset mend, as on main,
-they differ from release 1.3 in the fix's spare cells and wires alone: the cells and
-their places, the pins, the LEF, M7 to M9 and V6 to V8 are those of release 1.2 in
-both.
+history. Release 1.3.1's final database and GDS differ from release 1.3's in the
+fix's spare cells and wires alone: the cells and their places, the pins, the LEF, M7
+to M9 and V6 to V8 are those of release 1.2 in both. The patches and scripts of
+commit e4c7207 build release 1.3 in the same form.
 
 What sign-off leaves out
 ------------------------
@@ -590,10 +585,10 @@ The block passes the project's sign-off, whose checks state what they leave out:
 Release figures
 ---------------
 
-The figures below, and those above, come from the release 1.3 run: the release 1.2
-layout rebuilt from its own commit and the fix made on it, in a fresh clone from an
-empty build folder at one commit, and signed off with SIGNOFF PASS (Nashira-RTU run
-records, release 1.3 run).
+The figures below, and those above where no other release is named, come from the
+release 1.3.1 run: the release 1.2 layout and the fix on it rebuilt from an export of
+one commit into an empty build folder, and signed off with SIGNOFF PASS (Nashira-RTU
+run records, release 1.3.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -603,14 +598,14 @@ records, release 1.3 run).
    * - Idle standard-cell power over full load, TT
      - 4.82%
    * - Worst setup slack of the accumulator loop, SS
-     - +315.5 ps
+     - +314.6 ps
    * - Worst setup slack of the stall path, SS
-     - +413.3 ps
+     - +413.1 ps
    * - SLVT share of the cells
      - 0.01% (5 of 73,988)
    * - Static IR drop, VDD and VSS (estimate)
      - 1.20% (8.4 mV) and 2.04% (14.2 mV)
    * - Placed standard cells, against about 80,000 planned
-     - 74,832, 1,386 of them laid out as spares, 14 of those in use
+     - 74,832, 1,386 of them laid out as spares, 34 of those in use
    * - Hold buffers
-     - 1,609
+     - 1,609, all of them release 1.2's cells

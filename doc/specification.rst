@@ -1251,9 +1251,9 @@ period and every port has 4.0 ns of it.
 Revisions
 ---------
 
-The revision of the block is read in ``CONFIG`` [23:16] (``REVISION``). Release 1.3
-is revision 1, a change of release 1.2 made in metal alone on the release 1.2
-layout. Release 1.2 does not list these bits and reads 0 there, so it counts as
+The revision of the block is read in ``CONFIG`` [23:16] (``REVISION``). Releases
+1.3 and 1.3.1 are revision 1, a change of release 1.2 made in metal alone on the
+release 1.2 layout. Release 1.2 does not list these bits and reads 0 there, so it counts as
 revision 0.
 
 .. list-table::
@@ -1272,7 +1272,7 @@ revision 0.
      - 1
      - release 1.2, changed in metal alone
      - ``FLAGS`` [2] ``push_refused`` and ``CONFIG`` [23:16] ``REVISION`` added
-   * - 1.3.1 (not released)
+   * - 1.3.1
      - 1
      - release 1.2, changed in metal alone
      - as release 1.3; ``s_axi_bvalid`` and ``s_axi_rvalid`` low after edge 3 of an
@@ -1309,8 +1309,9 @@ patch the new netlist onto the spares, route the changed nets and mend them. Its
 final database, GDS and hand-off views are written to ``build/rev1/nashira_rtu``,
 and ``signoff/nashira_rtu_rev1.toml`` signs it off with the same limits, a
 ``[frozen]`` table that starts from the frozen design's final database, and its
-own goals. Built in this form at commit e4c7207, revision 1 has the layout of
-release 1.3; with the AXI reset mend it is release 1.3.1, not yet released.
+own goals. Revision 1 as kept on main, with the AXI reset mend, is release 1.3.1.
+Release 1.3, without the mend, is built in the same form by the patches and
+scripts of commit e4c7207.
 
 Risks
 -----

@@ -318,3 +318,13 @@ parasitics.
      - 0: all 252 windows in 14 draws of the drc check
      - 13,205 (no cell changed)
      - 19_rev1_axi_reset_signoff
+   * - release 1.3.1 run, clean rebuild of both designs from an export
+     - 5ff059d (release check at the same commit)
+     - sign-off of both configurations: both PASS; own scripts; release check of revision 1
+     - +68.3 frozen, +68.25 change (sign-off)
+     - 0
+     - +8.1 frozen, +8.0 change (fast, sign-off)
+     - 
+     - 0: GDS equal to runs/19's, whose 14 draws covered all 252 windows
+     - 13,205 (no cell changed)
+     - 20_release_1_3_1
