@@ -27,7 +27,7 @@ built it: `make signoff SIGNOFF_ARGS=--record` in an export of commit
 and gave SIGNOFF PASS on both configurations, and the release check
 (`--release`) on revision 1's configuration passed on the same build at
 5ff059d, whose `runs/signoff.csv` holds the run's figures (`--record` wrote
-them unchanged). Tag `v1.3.1` is on the commit that adds this run's record and the
+them unchanged). Tag `v1.3.1` is on db9e1ec, which adds this run's record and the
 documents to 5ff059d and changes no build input.
 
 Releases 1.2 and 1.3 keep a fault of the AXI reset: `s_axi_bvalid`,
@@ -54,7 +54,7 @@ response flops on the AXI port reset.
 | 1.1 | acf6618, tagged `v1.1` | register-file clocks gated, scan stitched clock gate by clock gate, clock tree without dummy loads, stream input registers clocked early, global placement without the routability mode |
 | 1.2 | 9a9ee6c, tagged `v1.2` (release check at af393da) | timing models that bound the block at every port, 1,386 spare cells for metal-only fixes, hold repair with the kit's delay cells, read clock gates one tree stage lower, a row-half select for each accumulator lane, setup margins aimed at 60 ps after extraction |
 | 1.3 | 096ce8f, tagged `v1.3` (run at 5d4939a, release check at 03289d8) | `FLAGS` bit 2 `push_refused` and `CONFIG` `REVISION` = 1, in metal alone on the release 1.2 layout: 14 spare cells, one gate freed, 54 nets routed again, no cell added, removed, moved or resized |
-| 1.3.1 | tagged `v1.3.1` (run and release check at 5ff059d) | release 1.3's register map with the AXI response valids low after edge 3 of an AXI reset, in metal alone on the release 1.2 layout: 34 spare cells, no gate freed, 80 nets routed again (102 against release 1.2 with the mend pass), no cell added, removed, moved or resized; revision 1 kept as an ECO in `eco/rev1/` |
+| 1.3.1 | db9e1ec, tagged `v1.3.1` (run and release check at 5ff059d) | release 1.3's register map with the AXI response valids low after edge 3 of an AXI reset, in metal alone on the release 1.2 layout: 34 spare cells, no gate freed, 80 nets routed again (102 against release 1.2 with the mend pass), no cell added, removed, moved or resized; revision 1 kept as an ECO in `eco/rev1/` |
 
 A fresh clone shows no tags, so the commit is the reference. Each release
 builds from the scripts of its own commit. Release 1.3's layout, revision 1
