@@ -274,9 +274,9 @@ Writes honour ``s_axi_wstrb`` byte by byte, except at ``PUSH``.
 
 Offsets 0x008 and 0x00C, and every offset from 0x030 up, are outside the map.
 
-``REVISION`` is 1 in release 1.3. Release 1.2 has no such field and reads 0 in
-``CONFIG`` [23:16], as in every bit that it does not list, so software can tell the
-two releases apart by this field.
+``REVISION`` is 1 in releases 1.3 and 1.3.1. Release 1.2 has no such field and reads
+0 in ``CONFIG`` [23:16], as in every bit that it does not list, so software can tell
+it from the later releases by this field.
 
 Descriptor
 ~~~~~~~~~~
